@@ -114,10 +114,10 @@ check-floorplan: $(LBS_PORT)/2_floorplan.odb $(LBS_PORT)/5_place.odb
 	@echo "check-floorplan: the bad case fails as expected"
 
 # CLOCK TREE, ROUTING AND FINISH
-# These stages take four threads. The ECO runs one mode a session: shift-mode hold after the tree,
+# These stages take eight threads. The ECO runs one mode a session: shift-mode hold after the tree,
 # since the test-mode mux puts the whole port tree behind the core root there, and both modes on
 # the routed database.
-LBS_PORT_ROUTE_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit
+LBS_PORT_ROUTE_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads 8 -no_init -exit
 lbs_port_eco = BUILD_DIR=$(LBS_PORT) ECO_MODE=$(1) ECO_SOURCE=$(2) ECO_TARGET=$(3) $(4) flow/eco.tcl
 
 # The routed ECO reruns detailed routing over the whole block, so it takes eight threads.
@@ -156,7 +156,7 @@ $(LBS_PORT)/8_eco.odb: $(LBS_PORT)/8_eco.sum
 	    $(call lbs_port_eco,shift,8_1_eco.odb,8_eco.odb,$(LBS_PORT_ECO_OPENROAD)))
 	@grep "^eco:" $(LBS_PORT_LOGS)/8_eco.log
 
-$(LBS_PORT)/6_final.sum: $(LBS_PORT)/7_route.odb flow/finish.tcl flow/clock_taps.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) lbs-port-always
+$(LBS_PORT)/6_final.sum: $(LBS_PORT)/8_eco.odb flow/finish.tcl flow/clock_taps.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) lbs-port-always
 	$(call lbs_port_sum,cfg finish)
 
 $(LBS_PORT)/6_final.gds: $(LBS_PORT)/6_final.sum

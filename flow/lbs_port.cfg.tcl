@@ -110,9 +110,7 @@ set abstract(ideal_clocks) {port_clk}
 # FINISH
 # Fill has no decap, whose M1 shapes could meet the routed wires. Each Vt has its own fill, since
 # the filler placer matches a gap to its neighbours' implant.
-# The routed ECO stops in detailed route on DRT-1231 (pins without access point, on nets it did
-# not touch, and on others at each retry), so the finish takes the routed database itself.
-set finish(source)      7_route.odb
+set finish(source)      8_eco.odb
 set finish(corners)     {SS FF TT}
 set finish(fill_cells)  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -38,6 +38,40 @@ opt -purge
 splitnets
 yosys rename -wire -move-to-cell
 
+# A flop named after the output port it drives (rb_rdata[26]) shares that name with the port's
+# net, and OpenSTA's SPEF reader then takes the net's nodes (rb_rdata[26]:10) for pins of the
+# flop. Such flops take a _q suffix (rb_rdata_q[26]).
+proc selected_names {out_dir pattern} {
+    global design
+    tee -q -o $out_dir/select.txt select -list $pattern
+    set in [open $out_dir/select.txt r]
+    set names {}
+    foreach line [split [string trim [read $in]] \n] {
+        if {[string match $design/* $line]} {
+            lappend names [string range $line [string length $design/] end]
+        }
+    }
+    close $in
+    file delete $out_dir/select.txt
+    return $names
+}
+set outputs [selected_names $out_dir o:*]
+set cells [selected_names $out_dir c:*]
+yosys cd $design
+set renamed 0
+foreach cell $cells {
+    if {![regexp {^(.+?)(\[[0-9]+\])?$} $cell -> base bit] || $base ni $outputs} {
+        continue
+    }
+    if {"${base}_q$bit" in $cells} {
+        error "synth: a cell named ${base}_q$bit is already there"
+    }
+    yosys rename $cell ${base}_q$bit
+    incr renamed
+}
+yosys cd ..
+puts "synth: $renamed flops at output ports renamed"
+
 # FLOPS
 dfflibmap -liberty [lsearch -inline $cell_libs *_SEQ_*] {*}$dont_use_args
 opt
