@@ -21,23 +21,34 @@ set_case_analysis 0 [get_ports core_clk]
 
 apply_environment
 
-# PORTS
-# Every pin is timed against scan_clk with the functional budgets. The partitions' port pins and
-# their port-clock chains count from scan_clk at the partitions' port_clk pins, where the views
-# keep the port registers (their port clock is ideal). Counted from the top's own registers, they
-# would read as 270 ps of hold to find at FF that the layout does not have. Every other pin counts
-# from the mean arrival of the top's registers.
+# PARTITION PORT CLOCKS
+# The views keep each partition's port registers at its port_clk pin, where scan_clk is created.
+# In shift mode those registers are clocked from the partition's core_clk pin through its
+# port-clock mux, and the top's tree is balanced so that the partitions' registers meet its own. So
+# scan_clk reaches the four pins with the mean arrival at the top's registers as source latency:
+# the least over the loaded corners for hold and the largest for setup. Before the tree it is 0.
 source /opt/signoff/sdc.tcl
+lassign [::clock_arrival::measure scan_clk] name pins means
+if {[dict size $means]} {
+    set means [lmap corner [dict keys $means] {mean_clock_arrival scan_clk $corner}]
+    set partition_port_clocks [get_pins {u_port0/port_clk u_port1/port_clk u_port2/port_clk u_port3/port_clk}]
+    set_clock_latency -source -min [tcl::mathfunc::min {*}$means] -clock scan_clk $partition_port_clocks
+    set_clock_latency -source -max [tcl::mathfunc::max {*}$means] -clock scan_clk $partition_port_clocks
+}
+
+# PORTS
+# Every pin is timed against scan_clk with the functional budgets, counted from the mean arrival
+# at the top's registers.
 set scan_side [at_mean_arrival scan_clk]
 foreach port {0 1 2 3} {
-    set_input_delay  -clock scan_clk -max $port_budget [port_inputs $port]
-    set_input_delay  -clock scan_clk -min $port_hold   [port_inputs $port]
-    set_output_delay -clock scan_clk -max $port_budget [port_outputs $port]
-    set_output_delay -clock scan_clk -min $port_hold   [port_outputs $port]
-    set_input_delay  -clock scan_clk -max $scan_budget [partition_port_chains in $port]
-    set_input_delay  -clock scan_clk -min $scan_hold   [partition_port_chains in $port]
-    set_output_delay -clock scan_clk -max $scan_budget [partition_port_chains out $port]
-    set_output_delay -clock scan_clk -min $scan_hold   [partition_port_chains out $port]
+    set_input_delay  {*}$scan_side -max $port_budget [port_inputs $port]
+    set_input_delay  {*}$scan_side -min $port_hold   [port_inputs $port]
+    set_output_delay {*}$scan_side -max $port_budget [port_outputs $port]
+    set_output_delay {*}$scan_side -min $port_hold   [port_outputs $port]
+    set_input_delay  {*}$scan_side -max $scan_budget [partition_port_chains in $port]
+    set_input_delay  {*}$scan_side -min $scan_hold   [partition_port_chains in $port]
+    set_output_delay {*}$scan_side -max $scan_budget [partition_port_chains out $port]
+    set_output_delay {*}$scan_side -min $scan_hold   [partition_port_chains out $port]
 }
 
 # The MACs hold port_clk0 to port_clk3 low in this mode, and inside each partition they reach only

@@ -9,6 +9,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer $cts(wire_layer)
 
+# TEST-MODE SELECT AND LONG WIRES
+# test_mode selects the root mux and every partition's port-clock mux. The placement stage's port
+# buffering and electrical repair skip it, since case analysis holds it at 0, so its net is
+# repaired here with the hold lifted, before the tree is built around the root mux. The same repair
+# puts repeaters on the long wires from the partitions' pins to the south edge (scan_out at 164 ps
+# behind one buffer), which repair_timing leaves alone.
+set select [get_ports $cts(test_mode)]
+unset_case_analysis $select
+estimate_parasitics -placement
+repair_design -max_wire_length $cts(max_wire_length)
+set_case_analysis 0 $select
+detailed_placement
+
 # PARTITION LATENCY
 # Mean core_clk arrival at the partition's registers from its own core_clk pin, by corner, as the
 # partition's timing views give it (written beside them by flow/abstract.tcl).
@@ -168,15 +181,19 @@ set trunk_first clkbuf_block_stem_1
 detailed_placement
 estimate_parasitics -placement
 
-set register_mean [register_mean $cts(tap_corner)]
-set latency [dict get $block_latency $cts(tap_corner)]
+# The partitions are balanced against the top's registers at balance_corner. The SLVT trunk slows
+# less than the RVT register trees from FF to SS, so a tree balanced at FF drifts apart at SS, and
+# one balanced at TT splits the drift between the two.
+set balance $cts(balance_corner)
+set register_mean [register_mean $balance]
+set latency [dict get $block_latency $balance]
 set earliest 0.0
 dict for {partition pins} $block_pins {
-    set earliest [expr {max($earliest, [clock_arrival [get_pins [lindex $pins 0]] $cts(tap_corner)])}]
+    set earliest [expr {max($earliest, [clock_arrival [get_pins [lindex $pins 0]] $balance])}]
 }
 set needed [expr {$earliest + $latency - $register_mean}]
 puts [format "cts: registers %.1f ps, partition pins at least %.1f ps and their registers %.1f ps later at %s" \
-    $register_mean $earliest $latency $cts(tap_corner)]
+    $register_mean $earliest $latency $balance]
 
 # DELAY AHEAD OF THE REGISTER TREE
 # The partitions' registers sit behind their own tree, so the top's registers are moved later by a
@@ -205,25 +222,30 @@ while {$needed > $cts(chain_tolerance)} {
     estimate_parasitics -placement
     set register_root $net
     incr stages
-    set needed [expr {$earliest + $latency - [register_mean $cts(tap_corner)]}]
+    set needed [expr {$earliest + $latency - [register_mean $balance]}]
     if {$stages > $cts(max_chain)} {
         error "the register tree needs more than $cts(max_chain) delay stages"
     }
 }
-set register_mean [register_mean $cts(tap_corner)]
-puts [format "cts: %d delay stages, registers now at %.1f ps at %s" $stages $register_mean $cts(tap_corner)]
+set register_mean [register_mean $balance]
+puts [format "cts: %d delay stages, registers now at %.1f ps at %s" $stages $register_mean $balance]
 
 # TAPS FOR THE TRUNK AND MACROS
 # The trunk's first buffer moves down the chain until the partitions meet the registers' mean.
 set target [expr {$register_mean - $latency}]
 set first_pin [lindex [dict get $block_pins [lindex $partitions 0]] 0]
+# hang picks its tap at cts(tap_corner), which stays at FF for the macros.
+set cts(tap_corner) $balance
 set tap [hang $trunk_first/A $first_pin $target $cts(tap_reach) $tree_root]
+set cts(tap_corner) $cts(macro_corner)
 dict for {partition pins} $block_pins {
     set pin [lindex $pins 0]
     puts [format "cts: %s clocked from %s, %.1f ps at %s (target %.1f ps)" $partition $tap \
-        [clock_arrival [get_pins $pin] $cts(tap_corner)] $cts(tap_corner) $target]
+        [clock_arrival [get_pins $pin] $balance] $balance $target]
 }
 
+# The macros lead the registers' mean at their own corner.
+set macro_mean [register_mean $cts(macro_corner)]
 set index 0
 dict for {macro pins} $macro_pins {
     set buffer clkbuf_macro_$index
@@ -237,10 +259,10 @@ dict for {macro pins} $macro_pins {
     lassign [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getAvgXY] found x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set tap [hang $buffer/A [lindex $pins 0] [expr {$register_mean - $cts(macro_lead)}] $cts(tap_reach) $tree_root \
+    set tap [hang $buffer/A [lindex $pins 0] [expr {$macro_mean - $cts(macro_lead)}] $cts(tap_reach) $tree_root \
         $cts(tap_tolerance)]
     puts [format "cts: %s clocked from %s, %.1f ps at %s against the registers' %.1f ps" $macro $tap \
-        [clock_arrival [get_pins [lindex $pins 0]] $cts(tap_corner)] $cts(tap_corner) $register_mean]
+        [clock_arrival [get_pins [lindex $pins 0]] $cts(tap_corner)] $cts(tap_corner) $macro_mean]
     incr index
 }
 

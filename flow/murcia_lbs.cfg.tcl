@@ -100,10 +100,11 @@ set pdn(m5_pitch)       5.4
 set pdn(macro_m5_pitch) 2.16
 set pdn(m6_width)       0.288
 set pdn(m6_pitch)       10.8
-set pdn(m7_pitch)       5.4
-set pdn(m8_width)       1.6
-set pdn(m8_pitch)       21.6
-set pdn(m9_width)       1.6
+set pdn(m7_pitch)       1.35
+set pdn(m8_width)       1.92
+set pdn(m8_spacing)     1.2
+set pdn(m8_pitch)       6.24
+set pdn(m9_width)       1.92
 set pdn(m9_pitch)       50.0
 set pdn(cut_m6_m7)      {0.078 0.078}
 set pdn(cut_m8_m9)      {0.114 0.114}
@@ -158,6 +159,10 @@ set cts(macro_clock_pins)    {wclk rclk}
 set cts(macro_buffer)        BUFx12f_ASAP7_75t_R
 set cts(macro_lead)          30
 set cts(tap_corner)          FF
+set cts(macro_corner)        FF
+set cts(balance_corner)      TT
+set cts(test_mode)           test_mode
+set cts(max_wire_length)     100
 set cts(tap_reach)           50
 set cts(tap_tolerance)       inf
 set cts(setup_margin)        0
@@ -172,15 +177,20 @@ set route(hold_prefix)        hold
 set route(antenna_iterations) 3
 
 # ECO
+# Shift mode is repaired at FF alone. Its constraints give the partitions' port clocks the mean
+# arrival at the top's registers as source latency, one number that fits only one loaded corner.
 set eco(corners)        {SS FF}
+set eco(shift_corners)  {FF}
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
+    set eco(corners) $eco(shift_corners)
+}
 set eco(setup_margin)   0
 set eco(hold_margin)    5
 set eco(route_attempts) 3
 
 # FINISH
-# The partition's GDS is merged in, with its own empty macro cells. As at the partition, the
-# finish takes the routed database, and the ECO stage is run by hand.
-set finish(source)      7_route.odb
+# The partition's GDS is merged in, with its own empty macro cells.
+set finish(source)      8_eco.odb
 set finish(corners)     {SS FF TT}
 set finish(fill_cells)  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -156,7 +156,8 @@ check-shift-murcia_lbs: $(TOP)/5_1_gpl.odb
 # CLOCK TREE, ROUTING, ECO AND FINISH
 # Shared with the partition but for the tree, which at the top is hung on the partitions' latency.
 # These stages take eight threads.
-TOP_ROUTE_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads 8 -no_init -exit
+TOP_ROUTE_THREADS  := 8
+TOP_ROUTE_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit
 top_eco = $(TOP_ENV) ECO_MODE=$(1) ECO_SOURCE=$(2) ECO_TARGET=$(3) $(TOP_ROUTE_OPENROAD) $(TOP_SHARED)/eco.tcl
 
 $(TOP)/6_cts.sum: $(TOP)/5_place.odb $(TOP_VIEWS)/lbs_port_clock.rpt flow/cts_top.tcl flow/clock_taps.tcl \
@@ -182,7 +183,7 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.sum
 	$(call top_stage,8_eco,$(call top_eco,func,7_route.odb,8_1_eco.odb) && $(call top_eco,shift,8_1_eco.odb,8_eco.odb))
 	@grep "^eco:" $(TOP_LOGS)/8_eco.log
 
-$(TOP)/6_final.sum: $(TOP)/7_route.odb $(BUILD)/lbs_port/6_final.gds $(TOP_SHARED)/finish.tcl flow/clock_taps.tcl \
+$(TOP)/6_final.sum: $(TOP)/8_eco.odb $(BUILD)/lbs_port/6_final.gds $(TOP_SHARED)/finish.tcl flow/clock_taps.tcl \
                     $(TOP_CFG) $(TOP_SDC) top-always
 	$(call top_sum,cfg finish)
 

@@ -31,16 +31,15 @@ and synthesizes the top under `build/ci`, and leaves the finished views alone.
 ## Threads
 
 The thread count of every stage is fixed in `flow/flow.mk` and `flow/top.mk`,
-so that a stage repeats exactly. The partition takes eight threads up to
-placement and for the ECO, and four for its clock tree, routing and finish. The
-top takes four up to placement and eight from its clock tree on.
+so that a stage repeats exactly. The partition takes eight threads in every
+stage. The top takes four up to placement and eight from its clock tree on.
 
 ## ECO
 
-`make eco-lbs_port` and `make eco-murcia_lbs` run the scripted ECO on the
-routed database, one mode a session. The finish stages take the routed
-databases directly until the ECO has run through both modes (runs E1 and E2 of
-the partition's run records).
+The scripted ECO (`8_eco`, `make eco-lbs_port` and `make eco-murcia_lbs`) runs
+on the routed database, functional mode first and then shift mode, one mode a
+session, and the finish stage of each level takes its result. A mode that
+needs no change leaves the routing as it is.
 
 ## Sign-off
 
