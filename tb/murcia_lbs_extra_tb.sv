@@ -28,6 +28,9 @@ module murcia_lbs_extra_tb;
   localparam real REUSE_NS = 5000.0;
   localparam int  PULSE_ON_MAX = 12;         // tx_ready pulses, port cycles
   localparam int  PULSE_OFF_MAX = 8;
+  localparam int  DISCARD_CELLS = 22;        // cells parked in one pool before its port reset
+  localparam int  DISCARD_CYCLES = 12;       // core cycles of that reset
+  localparam int  FLUSH_CYCLES = 80;         // long enough to discard a full pool
 
   localparam int SRC_IDLE = 0;
   localparam int SRC_FULL = 1;
@@ -36,6 +39,7 @@ module murcia_lbs_extra_tb;
   localparam int DEST_LATIN4 = 1;
   localparam int DEST_MIX = 2;
   localparam int DEST_HOT = 3;
+  localparam int DEST_SCRIPT = 4;
 
   localparam int SINK_ALWAYS = 0;
   localparam int SINK_RANDOM = 1;
@@ -97,6 +101,7 @@ module murcia_lbs_extra_tb;
   int          dest_mode [4];
   int          dest_fixed [4];
   int          dest_minor [4];
+  int          dest_script [4][$];       // destinations of the next cells, in order
   bit          src_stop;
   bit          cell_open [4];
   int          cell_beat [4];
@@ -150,6 +155,7 @@ module murcia_lbs_extra_tb;
   longint arrivals [4] = '{default: 0};      // cells taken whole for each output
   longint newest [4] = '{default: -1};       // highest arrival rank delivered
   longint overtake_max [4] = '{default: 0};
+  longint reset_edges [4] = '{default: 0};   // core_clk edges seen while the port reset is low
 
   // RATE WINDOW
   real    win_t0;
@@ -347,6 +353,8 @@ module murcia_lbs_extra_tb;
         hash = mix64(64'((count / 16) * 4 + p) ^ run_salt);
         dest = (int'(count % 16) == int'(hash[3:0])) ? dest_minor[p] : dest_fixed[p];
       end
+      DEST_SCRIPT:
+        dest = dest_script[p].pop_front();
       DEST_HOT: begin
         if (percent(p) < HOT_PCT)
           dest = dest_fixed[p];
@@ -469,7 +477,7 @@ module murcia_lbs_extra_tb;
       present_beat(p);
       return;
     end
-    if (src_stop || src_mode[p] != SRC_FULL) begin
+    if (src_stop || src_mode[p] != SRC_FULL || (dest_mode[p] == DEST_SCRIPT && dest_script[p].size() == 0)) begin
       rx_valid[p] = 1'b0;
       rx_data[p] = {draw(p), draw(p)};
       return;
@@ -698,6 +706,12 @@ module murcia_lbs_extra_tb;
   end
 
   // RESETS
+  for (genvar p = 0; p < 4; p++) begin : g_reset_edges
+    always @(posedge core_clk)
+      if (!port_rst_n[p])
+        reset_edges[p]++;
+  end
+
   task automatic port_reset(input int p, input real length);
     port_rst_n[p] = 1'b0;
     port_ta[p] = $realtime;
@@ -1375,6 +1389,172 @@ module murcia_lbs_extra_tb;
       error($sformatf("%0d cells lost without a reset", cells_lost));
   endtask
 
+  task automatic send_script(input int p, input int dest, input int cells);
+    repeat (cells)
+      dest_script[p].push_back(dest);
+    if (dest_mode[p] != DEST_SCRIPT || src_mode[p] != SRC_FULL)
+      traffic(p, SRC_FULL, DEST_SCRIPT, dest);
+  endtask
+
+  task automatic wait_script(input int p, input real limit);
+    real deadline;
+    deadline = $realtime + limit;
+    while ((dest_script[p].size() != 0 || cell_open[p]) && $realtime < deadline)
+      #5.0;
+    if (dest_script[p].size() != 0 || cell_open[p])
+      error($sformatf("scripted cells of port %0d not taken at rx within %0.0f ns", p, limit));
+  endtask
+
+  task automatic wait_scripts(input real limit);
+    for (int p = 0; p < 4; p++)
+      wait_script(p, limit);
+  endtask
+
+  // Port resets that start and end half a core cycle from a rising edge, so the core domain
+  // sees the reset for exactly the edges that the bench counts.
+  task automatic core_port_reset(input int p, input int cycles, output longint edges);
+    @(negedge core_clk);
+    #0.1;
+    edges = reset_edges[p];
+    port_reset(p, real'(cycles) * core_period);
+    edges = reset_edges[p] - edges;
+  endtask
+
+  // One source parks DISCARD_CELLS cells at an output that is held off. The pool then holds
+  // a run of 16 cells of that flow in order, so the reset must discard one in each of its
+  // core cycles, and DROP rises by exactly that count.
+  task automatic discard_round(input int dest, input int from);
+    logic [31:0] drop_start;
+    logic [31:0] drop_end;
+    longint edges;
+    reg_read(counter_addr(dest, 2), drop_start);
+    sink_mode[dest] = SINK_OFF;
+    send_script(from, dest, DISCARD_CELLS);
+    wait_scripts(1000.0);
+    wait_ns(1000.0);
+    core_port_reset(dest, DISCARD_CYCLES, edges);
+    wait_ns(50.0);
+    reg_read(counter_addr(dest, 2), drop_end);
+    $display("INFO cells %0d->%0d parked, reset of port %0d for %0d core cycles: DROP_%0d rose by %0d",
+             from, dest, dest, edges, dest, drop_end - drop_start);
+    if (edges != DISCARD_CYCLES)
+      error($sformatf("bench: reset of port %0d lasted %0d core edges, not %0d", dest, edges, DISCARD_CYCLES));
+    if (drop_end - drop_start != 32'(edges))
+      error($sformatf("reset of port %0d for %0d core cycles with %0d->%0d cells parked: DROP_%0d rose by %0d",
+                      dest, edges, from, dest, dest, drop_end - drop_start));
+    sink_mode[dest] = SINK_ALWAYS;
+    drain(2000.0);
+    final_check();
+    idle_all();
+    resume();
+  endtask
+
+  // The late source first fills the egress buffer and FIFO. The other three then park 14
+  // cells in the lower pool entries, one of them borrowing, and the late source borrows up
+  // to its cap of 16, so it owns the top of a pool that is nearly full and holds the most
+  // cells in it. A long reset empties the pool, and every flow to the port must then start
+  // again in order.
+  task automatic flush_round(input int dest, input int late);
+    longint edges;
+    int     parked;
+    sink_mode[dest] = SINK_OFF;
+    send_script(late, dest, 6);
+    wait_scripts(1000.0);
+    wait_ns(300.0);
+    parked = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (p != late) begin
+        send_script(p, dest, (parked == 0) ? 6 : 4);
+        parked++;
+      end
+    end
+    wait_scripts(1000.0);
+    wait_ns(500.0);
+    send_script(late, dest, 24);
+    wait_ns(1500.0);
+    core_port_reset(dest, FLUSH_CYCLES, edges);
+    wait_ns(100.0);
+    sink_mode[dest] = SINK_ALWAYS;
+    wait_scripts(1000.0);
+
+    // every flow again, after the pool was emptied
+    for (int p = 0; p < 4; p++)
+      send_script(p, dest, 16);
+    wait_scripts(2000.0);
+    drain(2000.0);
+    final_check();
+    for (int p = 0; p < 4; p++)
+      if (cells_from[dest][p] < 16)
+        error($sformatf("flush of port %0d: flow %0d->%0d delivered %0d cells", dest, p, dest, cells_from[dest][p]));
+    idle_all();
+    resume();
+  endtask
+
+  task automatic run_discard();
+    logic [31:0] value [3];
+    start(16.0);
+
+    // one parked flow, short resets
+    discard_round(1, 0);
+    discard_round(2, 3);
+    discard_round(0, 2);
+
+    // a full pool, and the flows after it
+    flush_round(3, 1);
+
+    // counters over all rounds
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 3; c++)
+        reg_read(counter_addr(p, c), value[c]);
+      $display("INFO port %0d: IN %0d OUT %0d DROP %0d, bench: taken %0d, taken for it %0d, delivered %0d",
+               p, value[0], value[1], value[2], cnt_in[p], cnt_to[p], cnt_out[p]);
+      if (value[0] !== 32'(cnt_in[p]))
+        error($sformatf("IN_%0d reads %0d, %0d cells were taken", p, value[0], cnt_in[p]));
+      if (64'(value[1]) + 64'(value[2]) != 64'(cnt_to[p]))
+        error($sformatf("port %0d: OUT %0d + DROP %0d, but %0d cells were taken for it", p, value[1], value[2],
+                        cnt_to[p]));
+    end
+  endtask
+
+  // Ports 1 to 3 load every output while all four are held off, until the outputs have lent
+  // every credit and port 0 holds only its reserved four for each. Port 0 then parks cells so
+  // that its frame order list holds, from the oldest, two full frames for output 2, two for
+  // output 3, one for output 0 and two for output 1. Output 1 alone is let go, and every cell
+  // of 0->1 must leave although the five older frames can't send.
+  task automatic run_frames();
+    localparam int ORDER [4] = '{2, 3, 0, 1};
+    localparam int PARKED [4] = '{12, 12, 8, 12};
+    int f;
+    start(16.0);
+
+    // every output held off and loaded by ports 1 to 3
+    sinks(SINK_OFF, 0);
+    for (int p = 1; p < 4; p++)
+      for (int k = 0; k < 64; k++)
+        send_script(p, k % 4, 1);
+    wait_ns(3000.0);
+
+    // the frames of port 0
+    for (int k = 0; k < 4; k++)
+      send_script(0, ORDER[k], PARKED[k]);
+    wait_script(0, 1000.0);
+    wait_ns(500.0);
+
+    // output 1 alone, then all
+    sink_mode[1] = SINK_ALWAYS;
+    wait_ns(2000.0);
+    f = 0 * 4 + 1;
+    $display("INFO output 1 alone: %0d of %0d cells of 0->1 delivered", cells_from[1][0], flow_sent[f]);
+    if (in_flight(f) != 0)
+      error($sformatf("output 1 alone: %0d cells of 0->1 not delivered behind frames that can't send", in_flight(f)));
+    drain(4000.0);
+    final_check();
+    for (int p = 0; p < 4; p++)
+      dest_script[p].delete();
+    if (cells_lost != 0)
+      error($sformatf("%0d cells lost without a reset", cells_lost));
+  endtask
+
   // MAIN
   initial begin : main
     judge = 1'b0;
@@ -1478,6 +1658,8 @@ module murcia_lbs_extra_tb;
       "testclock": run_testclock();
       "hot_all":   run_hot_all();
       "reuse":     run_reuse();
+      "discard":   run_discard();
+      "frames":    run_frames();
       default:     error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 build=build/tb-extra
 threads=4
 period=0.941
-runs=(stranded seqwrap hold_long testclock hot_all reuse)
+runs=(stranded seqwrap hold_long testclock hot_all reuse discard frames)
 selftest=0
 if [ "${1:-}" = --selftest ]; then
   selftest=1
