@@ -86,7 +86,7 @@ reason = "the core side's reset state reaches the port side only through a synch
 [[crossing]]
 scheme = "qualified"
 from = ["u_egress.entry[*].word"]
-to = ["tx_data", "tx_side"]
+to = ["tx_data_q", "tx_side_q"]
 reason = "egress FIFO words, read on port_clk only once the synchronized write pointer covers them"
 
 [[crossing]]
