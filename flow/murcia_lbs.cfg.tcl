@@ -190,7 +190,7 @@ set eco(route_attempts) 3
 
 # FINISH
 # The partition's GDS is merged in, with its own empty macro cells.
-set finish(source)      8_eco.odb
+set finish(source)      8_2_eco.odb
 set finish(corners)     {SS FF TT}
 set finish(fill_cells)  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -38,7 +38,7 @@ scan-murcia_lbs:      $(TOP)/4_scan.odb
 place-murcia_lbs:     $(TOP)/5_place.odb
 cts-murcia_lbs:       $(TOP)/6_cts.odb
 route-murcia_lbs:     $(TOP)/7_route.odb
-eco-murcia_lbs:       $(TOP)/8_eco.odb
+eco-murcia_lbs:       $(TOP)/8_2_eco.odb
 final-murcia_lbs:     $(TOP)/6_final.gds
 
 # A stage runs again when the content of its inputs or the settings of the stages named changed.
@@ -183,7 +183,16 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.sum
 	$(call top_stage,8_eco,$(call top_eco,func,7_route.odb,8_1_eco.odb) && $(call top_eco,shift,8_1_eco.odb,8_eco.odb))
 	@grep "^eco:" $(TOP_LOGS)/8_eco.log
 
-$(TOP)/6_final.sum: $(TOP)/8_eco.odb $(BUILD)/lbs_port/6_final.gds $(TOP_SHARED)/finish.tcl flow/clock_taps.tcl \
+# A second functional round on the routed result. The first round times its new cells on
+# estimated wires, so a few of its endpoints come out a few ps short once they are extracted.
+$(TOP)/8_2_eco.sum: $(TOP)/8_eco.odb $(TOP_SHARED)/eco.tcl $(TOP_CFG) $(TOP_SDC) top-always
+	$(call top_sum,cfg eco)
+
+$(TOP)/8_2_eco.odb: $(TOP)/8_2_eco.sum
+	$(call top_stage,8_2_eco,$(call top_eco,func,8_eco.odb,8_2_eco.odb))
+	@grep "^eco:" $(TOP_LOGS)/8_2_eco.log
+
+$(TOP)/6_final.sum: $(TOP)/8_2_eco.odb $(BUILD)/lbs_port/6_final.gds $(TOP_SHARED)/finish.tcl flow/clock_taps.tcl \
                     $(TOP_CFG) $(TOP_SDC) top-always
 	$(call top_sum,cfg finish)
 
