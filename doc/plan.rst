@@ -546,6 +546,25 @@ for the other planes' striping buses. M8 and M9 carry power and reach the
 partitions' M6 pins through M7. The IR-drop analysis feeds the top at points on
 its M9 straps about 50 um apart, as the chip's bumps would.
 
+The partitions draw about four fifths of the top's power, so the path from the
+feed points down to their M6 pins sets the top's drop. The grid is built for
+it:
+
+============ ======================================= ==============================
+Layer        Straps                                  Reason
+============ ======================================= ==============================
+M9           1.92 um, a pair every 50 um             the kit's widest M9 is 2 um
+M8           1.92 um, a pair every 6.24 um           spreads each feed point over
+                                                     the partitions below it
+M7           one free track each, a pair every       shortens the thin M7 run from
+             1.344 um, to the die's edge             M8 to each M6 pin
+M5, M6       as the partition's, in the strip        feed the strip's rows
+============ ======================================= ==============================
+
+With 1.6 um straps on M9 and M8, M8 at 21.6 um and M7 at 5.4 um, the drop was
+4.4% at TT on the vectorless power. Each of the three layers took part of it,
+and the partitions' grid halo had cut the strip's last row off its M5 straps.
+
 Clock plan
 ~~~~~~~~~~
 
@@ -567,11 +586,14 @@ The top's tree is built in this order:
   four partition pins with the same wire and the same number of stages. Its
   delay adds to the partitions' own insertion delay, so it is kept short.
 - A chain of buffers at the root of the register tree delays the top's
-  registers until their mean arrival at FF meets the partitions' pins plus the
-  partition's own mean latency, read from the partition's finish report. The
-  trunk is then hung on the chain where that match is closest.
+  registers until their mean arrival at TT meets the partitions' pins plus the
+  partition's own mean latency, read from the partition's timing views. The
+  trunk is then hung on the chain where that match is closest. The SLVT trunk
+  slows less than the RVT register trees from FF to SS, so a tree balanced at
+  TT leaves the partitions a little early at SS and a little late at FF, about
+  half the drift of one balanced at either end.
 - Each macro is hung, through a buffer of its own, on the tap within 50 um that
-  comes nearest 30 ps ahead of the registers' mean.
+  comes nearest 30 ps ahead of the registers' mean at FF.
 
 The partition's timing views keep ``core_clk`` propagated, so the top sees its
 insertion delay, and ``port_clk`` ideal. The port budget counts from the mean

@@ -135,6 +135,39 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
      - 0 (routing, drc)
      - 4,541.0
      - 25,145 placed
+   * - F2
+     - lbs_port
+     - 5a861fd (R3, E3)
+     - routed, ECO both modes, fill, GDS
+     - +14.2
+     - 0.0
+     - +8.9 SS, +3.8 FF, +9.0 TT
+     - 0
+     - 0 router violations
+     - 4,542.0 (cells only)
+     - 25,050
+   * - S2
+     - lbs_port
+     - 5a861fd, on F2
+     - sign-off
+     - +15.8
+     - 0.0
+     - +1.8 func FF, -71.0 shift SS (12)
+     - 
+     - 0 (routing, drc)
+     - 4,553.2
+     - 25,306 placed
+   * - S3
+     - lbs_port
+     - d538583, on F2
+     - sign-off
+     - +15.8
+     - 0.0
+     - +1.8 func FF, -71.0 shift SS (12)
+     - 
+     - 0 (routing, drc)
+     - 4,553.2
+     - 25,306 placed
 
    * - C1
      - murcia_lbs
@@ -203,6 +236,39 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
      - 17 (V7.M7.EN.1)
      - 3,614.7
      - 22,036 placed
+   * - TR3
+     - murcia_lbs
+     - ee734b7 (C4 on F2's views)
+     - routed
+     - -18.4
+     - -50.1
+     - +0.7 SS, -10.7 FF
+     - 0
+     - 0 router violations
+     - 3,826.8 (cells only)
+     - 23,390
+   * - TF3
+     - murcia_lbs
+     - 4c6e16c (ECO 8_eco, 8_2_eco)
+     - ECO both modes, fill, GDS
+     - -1.8
+     - -1.8
+     - +8.4 SS, -0.7 FF, +6.6 TT
+     - 0
+     - 0 router violations
+     - 3,843.5 (cells only)
+     - 23,613
+   * - TS3
+     - murcia_lbs
+     - 4c6e16c, on TF3
+     - sign-off
+     - +20.2
+     - 0.0
+     - -0.7 FF (2)
+     - 
+     - 0 (outside stock classes)
+     - 3,865.9
+     - 24,125 placed
 
 Records
 -------
@@ -212,7 +278,8 @@ Records
 - ``murcia_lbs_place.rst``: the top's flow through placement (T1, T2), the bank cut, the
   abstract's clock-tree arcs and the placement density.
 - ``lbs_port_route.rst``: the partition's clock trees, routing, ECO, GDS and sign-off (R1, R2,
-  E1, F1, S1).
+  E1, E2, F1, S1, and the rebuilt partition R3, E3, F2, S2, S3).
 - ``murcia_lbs_route.rst``: the top's clock tree, routing, GDS, sign-off and the project's own
-  checks (C1, C2, TR1, TS1, C3, TR2, TS2).
+  checks (C1, C2, TR1, TS1, C3, TR2, TS2, and the top on the rebuilt partition C4, TR3, TF3,
+  TS3).
 - ``bench.rst``: the bench's throughput miss in ``test=mix`` and the room limit that cured it.

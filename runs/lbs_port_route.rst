@@ -3,9 +3,9 @@ lbs_port clock tree and routing runs
 
 The partition's flow continues from ``5_place.odb`` with ``6_cts`` (clock trees, timing repair
 after the tree with the SDC read again, shift-mode hold ECO), ``7_route`` (global route, which
-stops on any overflow, then detailed route) and ``6_final`` (fill, final checks, netlist, SPEF and
-GDS). ``make final-lbs_port`` runs them with four threads. The routed ECO stage ``8_eco`` is kept as
-``make eco-lbs_port`` but is not in the chain (run E1).
+stops on any overflow, then detailed route), ``8_eco`` (the routed ECO, functional mode and then
+shift mode) and ``6_final`` (fill, final checks, netlist, SPEF and GDS). ``make final-lbs_port``
+runs them with eight threads. Up to run F1 the ECO stage was out of the chain (runs E1 and E2).
 
 .. image:: lbs_port_route.png
    :width: 300
@@ -162,11 +162,85 @@ The shift-mode hold misses are the port-clock chains' first flops: in shift mode
 hangs behind the test-mode mux, 54 ps later at FF than the tap asked for after the tree, and no
 hold repair in shift mode follows routing while the ECO stage is out.
 
+Runs R3, E3 and F2, the rebuilt partition
+-----------------------------------------
+
+The partition was built again from synthesis at commit 5a861fd, with two changes: synthesis
+gives the flops at output ports a ``_q`` suffix (``rb_rdata_q[26]``), and the finish takes the
+ECO stage's database. The clock tree, route and ECO ran at eight threads (route 25 minutes, ECO
+about 45)::
+
+   synth: 318 flops at output ports renamed
+   place: WNS -0.1 ps (target -47), TNS -0.1 ps, 19440 cells (RVT 18652, LVT 773, SLVT 15 = 0.1%)
+   cts: setup WNS 0.3 ps, TNS 0.0 ps at SS; hold 6.5 ps at SS, 4.8 ps at FF
+   eco: shift after: SS setup 512.6 ps (TNS 0.0), hold 18.4 ps (TNS 0.0); FF setup 723.2 ps (TNS 0.0), hold 5.3 ps (TNS 0.0)
+   grt: overflow 0 after repair
+   route: 0 router violations, 0 antenna violations
+   route: setup WNS -8.3 ps, TNS -22.0 ps at SS; hold -11.2 ps at SS, -8.8 ps at FF
+   eco: func: 232 cells added, 233 new or resized
+   eco: func: 37 nets end on a pin away from its access points
+   eco: func: 0 router violations, 0 antenna violations
+   eco: func after: SS setup 14.2 ps (TNS 0.0), hold 8.9 ps (TNS 0.0); FF setup 243.1 ps (TNS 0.0), hold 3.8 ps (TNS 0.0)
+   eco: shift: 0 cells added, 0 new or resized
+   final: setup WNS 14.2 ps, TNS 0.0 ps at SS; hold 8.9 ps at SS, 3.8 ps at FF, 9.0 ps at TT
+   final: 25050 cells, 4542.0 um2, hold buffers 299.9 um2 (6.60%), SLVT 0.25% of cells
+   final: core_clk at SS: 5239 registers, latency 265.2 to 293.8 ps (mean 280.2), skew 28.6 ps
+
+The ECO completed in functional mode on its first attempt. The shift-mode pass found nothing to
+repair, so it left the routing as it was.
+
+Run S2, sign-off of F2
+----------------------
+
+``signoff run signoff/lbs_port.toml --record`` on F2, from the working tree of 5a861fd while the extra
+bench was being extended (4 cores, 16 minutes), ended::
+
+   SIGNOFF FAIL lbs_port (not signed off): 22 passed; failed: crossings, power, ir, parasitics, slack
+
+With the renamed flops the sign-off reads its own SPEF whole, and parasitics, power and IR drop
+now have figures. Each of them failed only because its row in ``signoff/pending`` had nothing left
+to fail. The figures: power 39.69 mW on the workload at TT (29.57 mW of it the specification's
+1.5 mW a macro plus the macros' own view), IR drop 0.65% on VDD and 0.67% on VSS against 1%, every
+one of 94,230 pins annotated.
+
+============= ======= ======= ======= ==============================================
+Mode          SS      TT      FF      Worst hold path
+============= ======= ======= ======= ==============================================
+func setup    +15.8   +173.0  +243.5
+func hold     +2.5    +6.0    +1.8
+shift setup   +535.9  +658.5  +725.0
+shift hold    -71.0   -36.7   -20.8   scan_in[1] to u_ingress.entry[0].word[106]/SI
+============= ======= ======= ======= ==============================================
+
+Crossings failed on 1680 unlisted crossings (``u_egress.entry[9].word[137]`` to
+``tx_side_q[9]``): the qualified egress entry still named the old flops ``tx_data`` and
+``tx_side``. With the new names it passes 7 of 7 (commit 8a54093).
+
+The shift-mode hold misses are 12 to 37 port-clock flops at the head of chains 0 to 2, all
+behind clock gates. The flow's shift sessions hold ``scan_en`` at 1 by case analysis on the port,
+which reaches every clock gate's SE, and OpenSTA then passes no edge through the gate, so the flow
+times none of the registers behind a gate in shift mode. Sign-off times them. In a session on F2
+with the case analysis moved onto the 7,260 scan flops' own SE pins, the flow's timer reads
+-75.1 ps on the same pin. The ECO script with that change, run on a copy of F2 at four threads,
+started from -76.1 ps at SS and -27.8 ps at FF and added 152 hold buffers. The change is not in
+the flow yet, since ``flow/eco.tcl`` is an input of the clock tree stage too, and both levels
+would have to be built again.
+
+Run S3, sign-off of F2 at d538583
+---------------------------------
+
+The same layout with the committed extra bench (runs ``discard`` and ``frames``), the renamed
+crossing entry and the pending rows that S2 asked to drop (4 cores, 16 minutes)::
+
+   SIGNOFF OPEN lbs_port (not signed off): 26 passed; open: slack
+
+Only the shift-mode hold of S2 is left, under its pending row. Mutants 29 of 30 (96.7%) and 17
+of 20 in control (85.0%), lines 99.8% and branches 99.5%, bench egress 127.86 Gb/s, port register
+skew 12.0 ps (core_clk) and 10.9 ps (port_clk) at SS against 47.1 and 50.0 ps, worst clock-pin
+slew 22.9 ps at TT, 17,576 logic cells and 25,306 placed cells.
+
 Open
 ----
 
-- The routed ECO in the chain (E2 ran in functional mode only), and with it the setup and hold
-  misses of S1, and the shift-mode path from the port-clock chains' scan inputs that the flow's
-  timer leaves unconstrained.
-- The flop names at output ports, which keep sign-off from reading its SPEF (parasitics, power and
-  IR drop).
+- Shift-mode hold at the port-clock chains' first flops (S2): the flow's shift-mode timing must
+  time the registers behind clock gates, then both levels are built again.

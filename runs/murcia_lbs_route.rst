@@ -2,8 +2,9 @@ murcia_lbs clock tree and routing runs
 ======================================
 
 The top continues from ``5_place.odb`` with ``6_cts`` (``flow/cts_top.tcl``, then the shift-mode
-hold ECO), ``7_route`` and ``6_final``, which are the partition's route and finish scripts with
-the top's settings. These stages take eight threads. The partition is read from the views that
+hold ECO), ``7_route``, ``8_eco`` and ``8_2_eco`` (the routed ECO in functional and shift mode, then
+a second functional round) and ``6_final``, which are the partition's route, ECO and finish
+scripts with the top's settings. These stages take eight threads. The partition is read from the views that
 ``abstract-lbs_port`` writes from the finished partition F1 (see the partition's run records),
 with core_clk propagated and port_clk ideal. C1 and C2 took the partition's mean register latency
 from its finish report (148.7 ps at FF, 280.2 ps at SS), and C3 from the views themselves (136.2
@@ -247,3 +248,130 @@ flat functional hold at SS              -33.6 ps     -9.9 ps
 insertion from the root at SS (flat)    588.2 ps     563.8 ps
 top hold buffers                        3.74%        3.37%
 ======================================= ============ ============
+
+Runs C4, TR3 and TF3, the top on the rebuilt partition
+-------------------------------------------------------
+
+The top was built again from synthesis at commit ee734b7 on the views of the partition F2, with
+these changes against TR2:
+
+- The grid: M7 straps every 1.344 um and to the die's edge, M8 1.92 um wide every 6.24 um, M9
+  1.92 um wide, and the partitions' grid halo halved above and below. Before the change, on TR2's
+  layout with the grid drawn again in a scratch session, the drop at TT went from 30.9 to 11.0 mV
+  on VDD. The halo had cut the strip's top row off its M5 straps (18 mV along that row alone).
+- The tree: balanced at TT, with the macros still hung at FF against the FF mean. A first try in
+  a scratch folder hung the macros against the TT mean, which put them 46 ps late at FF and cost
+  3,719 hold buffers at the tree; the macros now read their own corner.
+- test_mode and the long wires to the south edge are repaired ahead of the tree, with case
+  analysis lifted and a wire limit of 100 um (1,201 buffers on 1,153 nets, most of them on the
+  strip's buses). Without the limit ``scan_out[63]`` missed setup by 25.0 ps after the tree.
+- The shift constraints give the partitions' port_clk pins the top registers' mean as source
+  latency, and the shift ECO repairs at FF alone.
+- The ECO stage is in the chain, with a second functional round.
+
+The stages' own lines::
+
+   synth: 32 flops at output ports renamed
+   place: WNS -19.0 ps (target -47), TNS -19.9 ps, 18972 cells (RVT 16297, LVT 2654, SLVT 21 = 0.1%)
+   cts: registers 292.8 ps, partition pins at least 187.1 ps and their registers 174.6 ps later at TT
+   cts: 5 delay stages, registers now at 368.4 ps at TT
+   cts: setup WNS 7.1 ps, TNS 0.0 ps at SS; hold 13.8 ps at SS, 3.7 ps at FF
+   cts: u_port0 registers at SS: 500.0 ps, -18.0 ps from the top's mean
+   cts: u_port0 registers at FF: 293.9 ps, 8.5 ps from the top's mean
+   eco: shift before: FF setup 520.5 ps (TNS 0.0), hold -11.3 ps (TNS -3859.4)
+   eco: shift: 952 cells added, 952 new or resized
+   grt: overflow 0
+   route: 0 router violations, 0 antenna violations
+   route: setup WNS -18.4 ps, TNS -50.1 ps at SS; hold 0.7 ps at SS, -10.7 ps at FF
+   eco: func: 215 cells added, 222 new or resized
+   eco: func after: SS setup -1.8 ps (TNS -1.8), hold 8.3 ps (TNS 0.0); FF setup 185.1 ps (TNS 0.0), hold -5.8 ps (TNS -10.4)
+   eco: shift: 5 cells added, 5 new or resized
+   eco: shift after: FF setup 532.5 ps (TNS 0.0), hold -0.7 ps (TNS -0.8)
+   eco: func before: SS setup -1.8 ps (TNS -1.8), hold 8.3 ps (TNS 0.0); FF setup 185.1 ps (TNS 0.0), hold -0.7 ps (TNS -0.8)
+   eco: func: 3 cells added, 3 new or resized
+   eco: func after: SS setup -1.8 ps (TNS -1.8), hold 8.4 ps (TNS 0.0); FF setup 185.1 ps (TNS 0.0), hold -0.7 ps (TNS -0.8)
+   final: setup WNS -1.8 ps, TNS -1.8 ps at SS; hold 8.4 ps at SS, -0.7 ps at FF, 6.6 ps at TT
+   final: 23613 cells, 3843.5 um2, hold buffers 194.4 um2 (5.06%), SLVT 0.25% of cells
+   final: core_clk at SS: 5272 registers, latency 467.2 to 533.7 ps (mean 498.9), skew 66.6 ps
+
+Each ECO round times its new hold buffers on estimated wires, and the first round's macro inputs
+came out 5.8 ps short at FF once extracted, so a second functional round follows the shift round.
+The 952 buffers of the shift ECO after the tree are mostly on the tx outputs. The ECO reads the
+SDC before the parasitics, so the top registers' mean that the shift constraints give the port
+clocks is taken without wires, about 9 ps early at FF, and the outputs read that much hold that
+sign-off does not find (TS3 reads shift-mode hold at FF only on the two macro inputs below). The
+ECO script is to read the SDC after the parasitics.
+
+Run TS3, sign-off of TF3
+------------------------
+
+``signoff run signoff/murcia_lbs.toml -j 8 --record`` on TF3, from commit 4c6e16c with the pending rows that this
+record lists (22 minutes)::
+
+   SIGNOFF FAIL murcia_lbs (not signed off): 24 passed; failed: ir, slack, electrical, sdc; open: levels
+
+===== ====== ============ ======================================================================
+Mode  Corner Setup (ps)   Hold (ps)
+===== ====== ============ ======================================================================
+func  SS     +20.2        +8.4
+func  TT     +137.2       +6.6
+func  FF     +202.0       -0.7 (bank_wr_data[21]/QN to u_bank0.u_ram_low.u_macro/wdata_in[21], 2)
+shift SS     +192.3       +8.4
+shift TT     +417.3       +6.6
+shift FF     +540.9       -0.7, as in func
+===== ====== ============ ======================================================================
+
+DRC now passes: no marker outside the classes that stock blocks break, so the V7.M7.EN.1 markers
+of TS2 are gone with the M7 straps run to the die's edge. Parasitics and power pass, every net
+annotated. Electrical no longer names test_mode. The shift-mode port budgets pass against the
+mean. What fails:
+
+- slack: the two macro inputs above, 0.7 ps short at FF.
+- electrical: three pins over the 320 ps slew limit at SS (``place7696/A`` 332 ps,
+  ``fab_rx_data[225]/SI`` 324 ps), on long strip nets.
+- sdc: ``read/shift``, since the shift constraints set the source latency on the four port_clk
+  pins, and the command wants it on a clock.
+- ir: 4.30% on VDD at ``u_bank2.u_ram_low.u_macro`` and 2.62% on VSS at ``u_port0`` against 2%.
+  The command adds the locked 1.5 mW a macro to the macro view's own power, about 5.9 mW at the
+  workload, and counts each partition with its own run's 39.69 mW, so the top draws 235.4 mW
+  (217.9 mW of it in macros and partitions). The own check, at the specification's 1.5 mW a
+  macro and a vectorless power, reads 1.56% and 1.71% at the partitions' pins.
+- levels: the partition's S3 is OPEN.
+
+The own checks on TF3 and F2 (``make checks``):
+
+=================== ====== ==============================================================
+Check               Result Figures
+=================== ====== ==============================================================
+spef_annotation     pass   every loaded net fully annotated at both levels
+ir_drop             pass   lbs_port 0.75% and 0.78% against 1%; murcia_lbs 1.56% and 1.71%
+                           against 2% (140.5 mW with the partitions, vectorless)
+slvt_share          pass   0.25% and 0.25%
+floorplan_targets   pass   54.02%, channels 6.012 and 1.080 um
+hold_buffers        fail   6.60% and 5.06% of standard-cell area; worst hold -0.71 ps
+                           (murcia_lbs FF, both modes)
+clock_tree          pass   across the hierarchy 66.5 ps at SS, 48.3 at TT, 44.5 at FF
+                           against 100 ps; insertion 533.7 ps at SS against 595 ps
+flat_timing         fail   func SS setup -10.25 ps at u_port1/tx_data_q[66]/D; func and
+                           shift hold -0.71 ps at FF; shift hold +13.5 ps at SS
+=================== ====== ==============================================================
+
+The flat shift-mode sessions hold ``scan_en`` at 1 on the port, as the flow does, so they leave
+the registers behind clock gates untimed and do not see the partition's -71.0 ps of S3. Before
+they ran, the flat check's constraint reader had to learn the shift constraints' new call
+(``::clock_arrival::measure``), which stopped all three shift sessions the first time.
+
+======================================= ============ ============
+Figure                                  TR2 / TS2    TR3 / TS3
+======================================= ============ ============
+worst setup at SS (sign-off)            +4.9 ps      +20.2 ps
+worst hold at FF (sign-off)             -7.8 ps (16) -0.7 ps (2)
+worst hold at TT (sign-off)             -2.6 ps (1)  +6.6 ps
+flat skew at SS / FF                    106.7 / 46.7 66.5 / 44.5
+flat functional setup / hold at SS      -34.0 / -9.9 -10.25 / +8.4
+insertion from the root at SS (flat)    563.8 ps     533.7 ps
+top hold buffers                        3.37%        5.06%
+IR drop at TT, own check (VDD / VSS)    4.42 / 4.70% 1.56 / 1.71%
+DRC markers outside stock classes       17           0
+======================================= ============ ============
+

@@ -9,18 +9,19 @@ lbs_port,bench_light_latency_ns,49.07
 lbs_port,bench_mix_gbps,127.97
 lbs_port,bench_order_gbps,128.09
 lbs_port,bench_perm_gbps,127.89
-lbs_port,cell_area_um2,4540.97
-lbs_port,core_area_um2,8309.29
-lbs_port,die_area_um2,8707.85
+lbs_port,cell_area_um2,4553.25
+lbs_port,core_area_um2,8304.48
+lbs_port,die_area_um2,8702.92
 lbs_port,excepted_endpoints,676
 lbs_port,exceptions,13
-lbs_port,hold_slack_ns,-0.070246
+lbs_port,hold_slack_ns,-0.070968
 lbs_port,max_delays_ns,0.941
 lbs_port,period_ns,0.941
-lbs_port,setup_slack_ns,-0.006883
-lbs_port,synth_cells,19033
+lbs_port,power_mw,39.6871
+lbs_port,setup_slack_ns,0.015796
+lbs_port,synth_cells,18940
 lbs_port,timed_endpoints,30500
-lbs_port,wire_length_um,146630
+lbs_port,wire_length_um,147352
 murcia_lbs,bench_cycles,13217
 murcia_lbs,bench_egress_gbps,127.86
 murcia_lbs,bench_hold_gbps,127.92
@@ -31,15 +32,16 @@ murcia_lbs,bench_light_latency_ns,49.07
 murcia_lbs,bench_mix_gbps,127.97
 murcia_lbs,bench_order_gbps,128.09
 murcia_lbs,bench_perm_gbps,127.89
-murcia_lbs,cell_area_um2,3614.7
-murcia_lbs,core_area_um2,72205.8
-murcia_lbs,die_area_um2,73911.9
+murcia_lbs,cell_area_um2,3865.93
+murcia_lbs,core_area_um2,72167.3
+murcia_lbs,die_area_um2,73872.8
 murcia_lbs,excepted_endpoints,336
 murcia_lbs,exceptions,14
-murcia_lbs,hold_slack_ns,-0.007772
+murcia_lbs,hold_slack_ns,-0.000705
 murcia_lbs,max_delays_ns,0.941
 murcia_lbs,period_ns,0.941
-murcia_lbs,setup_slack_ns,0.004875
-murcia_lbs,synth_cells,15379
+murcia_lbs,power_mw,235.373
+murcia_lbs,setup_slack_ns,0.020178
+murcia_lbs,synth_cells,15462
 murcia_lbs,timed_endpoints,26562
-murcia_lbs,wire_length_um,479372
+murcia_lbs,wire_length_um,478032

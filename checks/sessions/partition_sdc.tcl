@@ -50,6 +50,9 @@ proc partition_sdc::read_records {sdc} {
         proc all_outputs {} { return {{port all_outputs}} }
         proc at_mean_arrival {clock} { return [list -clock [list clock $clock]] }
         proc mean_clock_arrival {args} { return 0.0 }
+        namespace eval ::clock_arrival {
+            proc measure {clock} { return [list $clock {} {}] }
+        }
         # The port-budget procedures measure the live design, so their file is not read here.
         rename source real_source
         proc source {file} {
