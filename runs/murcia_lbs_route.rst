@@ -348,18 +348,23 @@ ir_drop             pass   lbs_port 0.75% and 0.78% against 1%; murcia_lbs 1.56%
                            against 2% (140.5 mW with the partitions, vectorless)
 slvt_share          pass   0.25% and 0.25%
 floorplan_targets   pass   54.02%, channels 6.012 and 1.080 um
-hold_buffers        fail   6.60% and 5.06% of standard-cell area; worst hold -0.71 ps
-                           (murcia_lbs FF, both modes)
+hold_buffers        fail   6.60% and 5.06% of standard-cell area; worst hold -75.1 ps
+                           (lbs_port shift SS), -0.71 ps (murcia_lbs FF, both modes)
 clock_tree          pass   across the hierarchy 66.5 ps at SS, 48.3 at TT, 44.5 at FF
                            against 100 ps; insertion 533.7 ps at SS against 595 ps
 flat_timing         fail   func SS setup -10.25 ps at u_port1/tx_data_q[66]/D; func and
-                           shift hold -0.71 ps at FF; shift hold +13.5 ps at SS
+                           shift hold -0.71 ps at FF; shift hold +8.4 ps at SS
 =================== ====== ==============================================================
 
-The flat shift-mode sessions hold ``scan_en`` at 1 on the port, as the flow does, so they leave
-the registers behind clock gates untimed and do not see the partition's -71.0 ps of S3. Before
-they ran, the flat check's constraint reader had to learn the shift constraints' new call
-(``::clock_arrival::measure``), which stopped all three shift sessions the first time.
+The first pass of the own checks held ``scan_en`` at 1 on the port in shift mode, as the flow
+does, so it left the registers behind clock gates untimed: hold_buffers read the partition's shift
+hold as +30.2 ps at SS, where S3 reads -71.0 ps. The timing sessions now move that hold onto the
+scan flops' own SE pins (``free_clock_gates`` in ``checks/sessions/measure.tcl``), and the
+figures above are from the second pass: -75.1 ps at the partition, as sign-off finds, while in
+the flat hierarchy the same flops read +31.3 ps, since the top's scan inputs count from its own,
+later mean. Before the flat check ran at all, its constraint reader had to learn the shift
+constraints' new call (``::clock_arrival::measure``), which stopped all three shift sessions the
+first time.
 
 ======================================= ============ ============
 Figure                                  TR2 / TS2    TR3 / TS3

@@ -76,6 +76,9 @@ foreach command $commands {
     incr carried
 }
 puts "figure $prefix/carried_constraints $carried"
+if {$mode eq "shift"} {
+    free_clock_gates
+}
 
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     source $::env(CHECK_CASE)

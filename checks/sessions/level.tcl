@@ -23,6 +23,9 @@ read_spef -corner $corner $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 read_constraints constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
+if {$mode eq "shift"} {
+    free_clock_gates
+}
 read_spef -corner $corner $::env(CHECK_SPEF)
 annotation_figures $prefix
 

@@ -103,3 +103,21 @@ proc annotation_figures {prefix} {
     puts "figure $prefix/unannotated_loaded_drivers $missing"
     puts "figure $prefix/partially_annotated_drivers $partial"
 }
+
+# In shift mode the constraints hold scan_en at 1, which reaches every clock gate's SE too, and
+# OpenSTA then passes no edge through the gate, so the registers behind it would go untimed. The
+# hold moves onto the scan flops' own SE pins and leaves the gates' SE free, as sign-off times them.
+proc free_clock_gates {} {
+    global scan
+    set flops [get_cells -hierarchical -filter "ref_name == $scan(scan_flop)"]
+    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+    if {![llength $flops] || ![llength $gates]} {
+        error "no scan flops or no clock gates to free"
+    }
+    unset_case_analysis [get_ports $scan(enable)]
+    foreach pin [get_pins -of_objects $gates -filter "lib_pin_name == SE"] {
+        unset_case_analysis $pin
+    }
+    set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+    puts "figure $::prefix/freed_clock_gates [llength $gates]"
+}

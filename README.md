@@ -37,6 +37,7 @@ by 1.5 at SS), so they are estimates.
 | Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` -71.0 / -36.7 / -20.8 ps (12 to 37 port-clock flops behind clock gates); `murcia_lbs` +8.4 / +6.6 / -0.7 ps | S3, TS3 |
 | Flat timing of the hierarchy | 0 or better | functional setup -10.25 ps at SS (each partition copy's tx port path), hold -0.71 ps at FF | `make check-flat_timing` |
 | Hold buffers | under 8% of standard-cell area | 6.60% (`lbs_port`), 5.06% (`murcia_lbs`) | `make check-hold_buffers` |
+| Hold by level, mode and corner (own check) | 0 or better | `lbs_port` func +2.5 / +6.0 / +1.8 ps, shift -75.1 / -40.6 / -23.2 ps; `murcia_lbs` func +8.4 / +6.6 / -0.7 ps, shift +8.4 / +6.6 / -0.7 ps (SS / TT / FF) | `make check-hold_buffers` |
 | core_clk skew in a partition | 80 ps | 28.6 ps at SS | `make check-clock_tree` |
 | core_clk skew across the hierarchy | 100 ps | 66.5 ps at SS, 48.3 at TT, 44.5 at FF | `make check-clock_tree` |
 | Insertion delay in a partition | 350 ps | 293.8 ps at SS | `make check-clock_tree` |
@@ -96,11 +97,12 @@ Open:
 - Shift-mode hold at the partition, -71.0 ps at SS on the port-clock chains'
   first flops. They sit behind clock gates, and the flow's shift sessions
   hold `scan_en` at 1 on the port, where OpenSTA passes no edge through a
-  gate, so no flow stage times them (the flat check's shift sessions share
-  this blind spot). Moving the hold onto the scan flops' own SE pins times
-  them: on a copy of F2 the ECO then found -76.1 ps and added 152 buffers. It
-  needs a change of `flow/eco.tcl`, which the clock tree stage reads too, and
-  a rebuild of both levels.
+  gate, so no flow stage times them. The own checks now move that hold onto
+  the scan flops' own SE pins and read -75.1 ps there. The same change in the
+  ECO found -76.1 ps on a copy of F2 and added 152 buffers. It needs a change
+  of `flow/eco.tcl`, which the clock tree stage reads too, and a rebuild of
+  both levels. In the flat hierarchy the same flops read +31.3 ps, since the
+  top's scan inputs count from its own, later mean.
 - The top's hold at two macro inputs (-0.7 ps at FF) and three pins over the
   slew limit (332 ps against 320 ps), after the ECO rounds.
 - The top's shift constraints give the partitions' port_clk pins their
