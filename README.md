@@ -24,7 +24,9 @@ ee734b7 to 4c6e16c (the top's runs C4, TR3 and TF3 on the partition's views),
 from the sign-off runs S3 (commit d538583) and TS3 (commit 4c6e16c) of
 [runs/lbs_port_route.rst](runs/lbs_port_route.rst) and
 [runs/murcia_lbs_route.rst](runs/murcia_lbs_route.rst), and from the
-project's own checks on those layouts (`make checks`). Timing is on extracted
+project's own checks on those layouts (`make checks`, with hold_buffers and
+flat_timing as of c50f585, which times the registers behind clock gates in
+shift mode). Timing is on extracted
 parasitics with 5% OCV. The macro's figures rest on its typical view (scaled
 by 1.5 at SS), so they are estimates.
 
