@@ -64,7 +64,7 @@ files = [
     "tb/murcia_lbs_extra_tb.sv",
 ]
 timescale = "1ns/1fs"
-plusargs = ["+test=stranded", "+test=seqwrap", "+test=hold_long", "+test=testclock", "+test=hot_all", "+test=reuse", "+test=discard", "+test=frames"]
+plusargs = ["+test=stranded", "+test=seqwrap", "+test=hold_long", "+test=testclock", "+test=hot_all", "+test=reuse", "+test=discard", "+test=frames", "+test=order_full", "+test=partial_turn"]
 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]

@@ -31,6 +31,10 @@ module murcia_lbs_extra_tb;
   localparam int  DISCARD_CELLS = 22;        // cells parked in one pool before its port reset
   localparam int  DISCARD_CYCLES = 12;       // core cycles of that reset
   localparam int  FLUSH_CYCLES = 80;         // long enough to discard a full pool
+  localparam int  DRAIN_HOLDS = 12;          // hold-offs of the queue that drains while it fills
+  localparam int  PARK_CELLS = 36;           // enough to fill a queue and back up the ingress
+  localparam int  LATER_CELLS = 16;          // cells queued behind the lone partial frame
+  localparam int  LATER_PASS_MAX = 8;        // later cells that may leave before it
 
   localparam int SRC_IDLE = 0;
   localparam int SRC_FULL = 1;
@@ -1555,6 +1559,110 @@ module murcia_lbs_extra_tb;
       error($sformatf("%0d cells lost without a reset", cells_lost));
   endtask
 
+  // Port 0 sends 15/16 of its cells to port 3 and the rest to port 1, and output 3 is held
+  // off DRAIN_HOLDS times for 150 to 300 core cycles. The queue for port 3 fills in each
+  // hold-off and then drains while cells keep arriving, so frames keep ending as the queue
+  // empties, some of them in a cycle where a cell is written. Then ports 1 to 3 load every
+  // output while all four are held off, and port 0 parks 12 cells for each in turn, so its
+  // four queues hold two full frames each and all eight places of the order list are used.
+  task automatic run_order_full();
+    localparam int ORDER [4] = '{3, 2, 0, 1};
+    longint left;
+    start(16.0);
+
+    // a queue that empties while cells arrive
+    traffic(0, SRC_FULL, DEST_MIX, 3);
+    dest_minor[0] = 1;
+    wait_ns(300.0);
+    for (int k = 0; k < DRAIN_HOLDS; k++) begin
+      sink_mode[3] = SINK_OFF;
+      wait_core(150 + int'(draw(4) % 64'd151));
+      sink_mode[3] = SINK_ALWAYS;
+      wait_ns(700.0);
+    end
+    drain(3000.0);
+    final_check();
+    idle_all();
+    resume();
+
+    // eight full frames at port 0
+    sinks(SINK_OFF, 0);
+    for (int p = 1; p < 4; p++)
+      for (int k = 0; k < 64; k++)
+        send_script(p, k % 4, 1);
+    wait_ns(3000.0);
+    for (int k = 0; k < 4; k++)
+      send_script(0, ORDER[k], 12);
+    wait_script(0, 1000.0);
+    wait_ns(500.0);
+
+    // every output let go
+    sinks(SINK_ALWAYS, 100);
+    if (inject == "stall")
+      sink_mode[1] = SINK_OFF;
+    wait_ns(2000.0);
+    left = 0;
+    for (int k = 0; k < 4; k++)
+      left += longint'(in_flight(k));
+    $display("INFO eight full frames at port 0: %0d of its cells not delivered 2 us after the outputs were let go", left);
+    if (left != 0)
+      error($sformatf("eight full frames at port 0: %0d of its cells not delivered 2 us after the outputs were let go",
+                      left));
+    drain(4000.0);
+    final_check();
+    for (int p = 0; p < 4; p++)
+      dest_script[p].delete();
+    if (cells_lost != 0)
+      error($sformatf("%0d cells lost without a reset", cells_lost));
+  endtask
+
+  // Port 0 parks PARK_CELLS cells for port 1 while output 1 is held off, so its queue for port
+  // 1 fills and its ingress backs up behind them. One cell for port 3 and then LATER_CELLS cells
+  // that alternate between ports 0 and 2 wait in line. Once output 1 is let go, the queues for
+  // 0, 2 and 3 hold partial frames together, and the lone cell for port 3 must get its turn
+  // before most of the later cells have left.
+  task automatic run_partial_turn();
+    localparam int LONE = 0 * 4 + 3;
+    longint passed;
+    real    released;
+    start(16.0);
+
+    // the ingress of port 0 backed up behind port 1
+    sink_mode[1] = SINK_OFF;
+    send_script(0, 1, PARK_CELLS);
+    wait_ns(1500.0);
+    send_script(0, 3, 1);
+    for (int k = 0; k < LATER_CELLS; k++)
+      send_script(0, 2 * (k % 2), 1);
+    wait_ns(200.0);
+
+    // output 1 let go
+    if (inject == "late")
+      sink_mode[3] = SINK_OFF;
+    sink_mode[1] = SINK_ALWAYS;
+    released = $realtime;
+    while (!first_seen[LONE] && $realtime < released + 2000.0) begin
+      #0.5;
+      if (inject == "late" && $realtime > released + 300.0)
+        sink_mode[3] = SINK_ALWAYS;
+    end
+    passed = cells_from[0][0] + cells_from[2][0];
+    if (!first_seen[LONE]) begin
+      error("lone cell 0->3 never left");
+    end else begin
+      $display("INFO lone cell 0->3: %0.2f ns from rx beat 0 to tx beat 0, %0d of the %0d later cells left before it",
+               first_lat0[LONE], passed, LATER_CELLS);
+      if (passed > LATER_PASS_MAX)
+        error($sformatf("lone cell 0->3 left after %0d of the %0d later cells for ports 0 and 2, at most %0d may pass it",
+                        passed, LATER_CELLS, LATER_PASS_MAX));
+    end
+    wait_scripts(3000.0);
+    drain(3000.0);
+    final_check();
+    if (cells_lost != 0)
+      error($sformatf("%0d cells lost without a reset", cells_lost));
+  endtask
+
   // MAIN
   initial begin : main
     judge = 1'b0;
@@ -1652,15 +1760,17 @@ module murcia_lbs_extra_tb;
                test_name, seed, core_period, 2.0 * port_half[0], 2.0 * port_half[1],
                2.0 * port_half[2], 2.0 * port_half[3]);
     case (test_name)
-      "stranded":  run_stranded();
-      "seqwrap":   run_seqwrap();
-      "hold_long": run_hold_long();
-      "testclock": run_testclock();
-      "hot_all":   run_hot_all();
-      "reuse":     run_reuse();
-      "discard":   run_discard();
-      "frames":    run_frames();
-      default:     error($sformatf("unknown test %s", test_name));
+      "stranded":     run_stranded();
+      "seqwrap":      run_seqwrap();
+      "hold_long":    run_hold_long();
+      "testclock":    run_testclock();
+      "hot_all":      run_hot_all();
+      "reuse":        run_reuse();
+      "discard":      run_discard();
+      "frames":       run_frames();
+      "order_full":   run_order_full();
+      "partial_turn": run_partial_turn();
+      default:        error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
