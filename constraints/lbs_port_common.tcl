@@ -7,6 +7,11 @@ set port_period   999.9
 set port_budget   400
 set port_hold     0
 
+# The specification's port budget holds at the top's pins. Between those and the partition's pins
+# each port signal passes the top's port buffer (BUFx2, about 30 ps at SS) and a short wire, so the
+# partition's port paths are closed against 40 ps more.
+set top_port_path 40
+
 # Fabric, flow-control and register-bus pins are registered on both sides of the boundary, so a
 # path that crosses it holds only a flop, a pin buffer and the wire between. Each side gets 40% of
 # the core period and the rest is left to the top's channel.
