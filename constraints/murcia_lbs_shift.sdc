@@ -3,11 +3,13 @@ source [file join [file dirname [info script]] murcia_lbs_common.tcl]
 # CLOCKS
 # In shift mode the root mux u_clk_mux puts scan_clk on the core_clk tree, and so on every
 # partition's core_clk pin. Inside each partition the port-clock mux then drives the port tree from
-# that pin, but the abstract still shows the port tree's root as its port_clk pin. scan_clk is
-# therefore given at those four pins as well, so the port-clock chains (scan_in and scan_out 0 to 2
-# of each partition) and the port pins are timed on it.
-create_clock -name scan_clk -period $scan_period \
-    [concat [get_ports scan_clk] [get_pins {u_port0/port_clk u_port1/port_clk u_port2/port_clk u_port3/port_clk}]]
+# that pin, but the abstract still shows the port tree's root as its port_clk pin. A copy of
+# scan_clk with the same edges, scan_clk_port, is therefore created at those four pins, so the
+# port-clock chains (scan_in and scan_out 0 to 2 of each partition) and the port pins are timed on
+# it. It is a clock of its own because its source latency is set below, once the tree is built.
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+create_clock -name scan_clk_port -period $scan_period \
+    [get_pins {u_port0/port_clk u_port1/port_clk u_port2/port_clk u_port3/port_clk}]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -22,18 +24,17 @@ set_case_analysis 0 [get_ports core_clk]
 apply_environment
 
 # PARTITION PORT CLOCKS
-# The views keep each partition's port registers at its port_clk pin, where scan_clk is created.
-# In shift mode those registers are clocked from the partition's core_clk pin through its
+# The views keep each partition's port registers at its port_clk pin, where scan_clk_port is
+# created. In shift mode those registers are clocked from the partition's core_clk pin through its
 # port-clock mux, and the top's tree is balanced so that the partitions' registers meet its own. So
-# scan_clk reaches the four pins with the mean arrival at the top's registers as source latency:
-# the least over the loaded corners for hold and the largest for setup. Before the tree it is 0.
+# scan_clk_port takes the mean arrival at the top's registers as source latency: the least over the
+# loaded corners for hold and the largest for setup. Before the tree it is 0.
 source /opt/signoff/sdc.tcl
 lassign [::clock_arrival::measure scan_clk] name pins means
 if {[dict size $means]} {
     set means [lmap corner [dict keys $means] {mean_clock_arrival scan_clk $corner}]
-    set partition_port_clocks [get_pins {u_port0/port_clk u_port1/port_clk u_port2/port_clk u_port3/port_clk}]
-    set_clock_latency -source -min [tcl::mathfunc::min {*}$means] -clock scan_clk $partition_port_clocks
-    set_clock_latency -source -max [tcl::mathfunc::max {*}$means] -clock scan_clk $partition_port_clocks
+    set_clock_latency -source -min [tcl::mathfunc::min {*}$means] [get_clocks scan_clk_port]
+    set_clock_latency -source -max [tcl::mathfunc::max {*}$means] [get_clocks scan_clk_port]
 }
 
 # PORTS

@@ -24,6 +24,13 @@ output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# scan_clk again, at the partitions' port_clk pins in shift mode, with scan_clk's limits
+[[timing.clock]]
+name = "scan_clk_port"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/murcia_lbs_func.sdc"]
