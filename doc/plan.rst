@@ -447,9 +447,18 @@ In shift mode ``test_mode`` and ``scan_en`` are 1. The top's root mux puts
 scan_clk on the core_clk tree and so on each partition's ``core_clk`` pin.
 Inside the partition a second mux puts that pin on the port_clk tree, so every
 flop shifts on scan_clk. The partition's shift SDC creates ``scan_clk`` on its
-``core_clk`` port. Port and core clocks are asynchronous. Every crossing is
-bounded by ``set_max_delay -ignore_clock_latency`` of one core period at most,
-with ``set_false_path -hold``, and no clock groups are used.
+``core_clk`` port. At the top, where the partitions' views show the port tree's
+root at their ``port_clk`` pins, the shift SDC creates a second clock with
+scan_clk's edges, ``scan_clk_port``, on those four pins. It carries the mean
+arrival at the top's registers as its source latency, because the port trees
+hang on the core_clk tree in this mode. Port and core clocks are asynchronous.
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
+period at most, with ``set_false_path -hold``, and no clock groups are used.
+
+OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with
+``scan_en`` held by case analysis the flops behind the clock gates would go
+untimed in shift mode. The flow's shift-mode hold repair therefore holds the
+scan flops' own SE pins at 1 and leaves ``scan_en`` free at the gates.
 
 Resets are active low, enter through synchronizers, and are synchronous after
 that, because ASAP7 scan flops have no reset pin.
@@ -615,7 +624,9 @@ Macros         24 (4 per partition, 8 in the top)
 Timing         setup at SS (0.63 V, 100 C), hold at SS, TT and FF, both modes, 5% OCV,
                uncertainty 30 ps setup and 8 ps hold. Macro delays at SS are the
                typical view scaled by 1.5, and their figures are estimates
-Port interface 400 ps input and output delay of port_clk, BUFx4 driver, 4 fF load
+Port interface 400 ps input and output delay of port_clk, BUFx4 driver, 4 fF load, at the
+               top's pins. The partition closes its port paths against 440 ps, since
+               the top's port buffer (BUFx2, 30 ps at SS) and wire lie between
 Clock tree     core_clk skew 80 ps in a partition and 100 ps across the hierarchy,
                insertion 350 ps in a partition and 595 ps from the root
 Hold buffers   under 8% of standard-cell area at each level

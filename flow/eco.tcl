@@ -10,10 +10,9 @@ set target_odb $build/$::env(ECO_TARGET)
 set ::clock_tree_built 1
 set cfg(corners) $eco(corners)
 set cfg(sdc) [dict get [list func $cfg(sdc) shift $cfg(sdc_shift)] $mode]
-load_stage $source_odb
+load_stage $source_odb 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_propagated_clock [all_clocks]
 
 set routed 0
 foreach net [$block getNets] {
@@ -141,6 +140,21 @@ proc nets_with_pin_stubs {block} {
     return $found
 }
 
+# CONSTRAINTS
+# The SDC is read once the parasitics are in, since the top's shift-mode constraints measure the
+# registers' mean arrival, and the parasitics are read again after it so that set_load is taken.
+read_parasitics [file rootname $source_odb].spef
+read_constraints $cfg(sdc)
+set_propagated_clock [all_clocks]
+
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so in shift mode every
+# register behind a gate would go untimed. The hold on the scan enable moves onto the scan flops'
+# own SE pins, which leaves the gates' SE free.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports $scan(enable)]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $scan(scan_flop)"] \
+        -filter "lib_pin_name == SE"]
+}
 read_parasitics [file rootname $source_odb].spef
 timing_line before
 
@@ -152,13 +166,45 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-if {$routed} {
-    global_route -start_incremental
+# The incremental global route takes each routed net's tree from its wires. On a few nets that
+# the routing stage's repair changed, that tree reaches only some of the pins, and the resizer
+# stops on them (RSZ-0074). Such a net loses its wires, is routed globally on its own, and the
+# repair starts again. Buffer removal is left out of the setup repair, since its estimate on such
+# a net (78 pins) overflowed the stack.
+set incremental 0
+proc eco_repair {args} {
+    global routed eco incremental
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        if {$routed && !$incremental} {
+            global_route -start_incremental
+            set incremental 1
+        }
+        utl::redirectStringBegin
+        set failed [catch {{*}$args} message]
+        set log [utl::redirectStringEnd]
+        puts -nonewline $log
+        if {!$failed} {
+            return
+        }
+        if {!$routed || ![regexp {RSZ-0074\][^\n]* net '([^']+)'} $log -> name] || $attempt > $eco(route_attempts)} {
+            error $message
+        }
+        global_route -end_incremental
+        set incremental 0
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+        global_route
+        puts "eco: RSZ-0074 on $name, its wires removed and the repair started again"
+    }
 }
+
 if {$mode eq "func"} {
-    repair_timing -setup -setup_margin $eco(setup_margin) -verbose
+    if {$eco(slew_margin) ne ""} {
+        eco_repair repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(slew_margin)
+    }
+    eco_repair repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffer_removal -verbose
 }
-repair_timing -hold -hold_margin $eco(hold_margin) -verbose
+eco_repair repair_timing -hold -hold_margin $eco(hold_margin) -verbose
 
 set changed {}
 set locked {}

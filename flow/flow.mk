@@ -127,7 +127,7 @@ LBS_PORT_ECO_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads 8 -no_init 
 
 cts-lbs_port:   $(LBS_PORT)/6_cts.odb
 route-lbs_port: $(LBS_PORT)/7_route.odb
-eco-lbs_port:   $(LBS_PORT)/8_eco.odb
+eco-lbs_port:   $(LBS_PORT)/8_2_eco.odb
 final-lbs_port: $(LBS_PORT)/6_final.gds
 
 $(LBS_PORT)/6_cts.sum: $(LBS_PORT)/5_place.odb flow/cts.tcl flow/clock_taps.tcl flow/eco.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) \
@@ -156,7 +156,16 @@ $(LBS_PORT)/8_eco.odb: $(LBS_PORT)/8_eco.sum
 	    $(call lbs_port_eco,shift,8_1_eco.odb,8_eco.odb,$(LBS_PORT_ECO_OPENROAD)))
 	@grep "^eco:" $(LBS_PORT_LOGS)/8_eco.log
 
-$(LBS_PORT)/6_final.sum: $(LBS_PORT)/8_eco.odb flow/finish.tcl flow/clock_taps.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) lbs-port-always
+# A second functional round on the routed result. The first round's repair is timed on estimated
+# wires for the nets it changes, and the tx port paths came out up to 4 ps short once extracted.
+$(LBS_PORT)/8_2_eco.sum: $(LBS_PORT)/8_eco.odb flow/eco.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) lbs-port-always
+	$(call lbs_port_sum,cfg eco)
+
+$(LBS_PORT)/8_2_eco.odb: $(LBS_PORT)/8_2_eco.sum
+	$(call lbs_port_stage,8_2_eco,$(call lbs_port_eco,func,8_eco.odb,8_2_eco.odb,$(LBS_PORT_ECO_OPENROAD)))
+	@grep "^eco:" $(LBS_PORT_LOGS)/8_2_eco.log
+
+$(LBS_PORT)/6_final.sum: $(LBS_PORT)/8_2_eco.odb flow/finish.tcl flow/clock_taps.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) lbs-port-always
 	$(call lbs_port_sum,cfg finish)
 
 $(LBS_PORT)/6_final.gds: $(LBS_PORT)/6_final.sum

@@ -102,6 +102,7 @@ set eco(corners)        {SS FF}
 set eco(setup_margin)   8
 set eco(hold_margin)    5
 set eco(route_attempts) 3
+set eco(slew_margin)    ""
 
 # VIEWS
 # The port clock stays ideal in the partition's timing views (see flow/abstract.tcl).
@@ -110,7 +111,7 @@ set abstract(ideal_clocks) {port_clk}
 # FINISH
 # Fill has no decap, whose M1 shapes could meet the routed wires. Each Vt has its own fill, since
 # the filler placer matches a gap to its neighbours' implant.
-set finish(source)      8_eco.odb
+set finish(source)      8_2_eco.odb
 set finish(corners)     {SS FF TT}
 set finish(fill_cells)  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -188,6 +188,10 @@ set eco(setup_margin)   0
 set eco(hold_margin)    5
 set eco(route_attempts) 3
 
+# A few long strip nets came out of routing just over the slew limit, so each functional round
+# repairs slew and capacitance first, with 10% margin.
+set eco(slew_margin)    10
+
 # FINISH
 # The partition's GDS is merged in, with its own empty macro cells.
 set finish(source)      8_2_eco.odb
