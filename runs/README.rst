@@ -168,6 +168,39 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
      - 0 (routing, drc)
      - 4,553.2
      - 25,306 placed
+   * - F3
+     - lbs_port
+     - a8c1358 (from global placement)
+     - routed, ECO both modes and a second functional round, fill, GDS
+     - -2.2
+     - -6.4
+     - +21.3 SS, +4.7 FF, +12.8 TT
+     - 0
+     - 0 router violations
+     - 4,583.4 (cells only)
+     - 25,602
+   * - S4
+     - lbs_port
+     - a8c1358, on F3
+     - sign-off
+     - -2.6
+     - -8.5
+     - +3.9 func FF, +4.7 shift FF
+     - 
+     - 0 (routing, drc)
+     - 4,594.6
+     - 25,858 placed
+   * - S5
+     - lbs_port
+     - on F3, pending rows of S4
+     - sign-off (OPEN)
+     - -2.6
+     - -8.5
+     - +3.9 func FF, +4.7 shift FF
+     - 
+     - 0 (routing, drc)
+     - 4,594.6
+     - 25,858 placed
 
    * - C1
      - murcia_lbs
@@ -278,7 +311,7 @@ Records
 - ``murcia_lbs_place.rst``: the top's flow through placement (T1, T2), the bank cut, the
   abstract's clock-tree arcs and the placement density.
 - ``lbs_port_route.rst``: the partition's clock trees, routing, ECO, GDS and sign-off (R1, R2,
-  E1, E2, F1, S1, and the rebuilt partition R3, E3, F2, S2, S3).
+  E1, E2, F1, S1, the rebuilt partition R3, E3, F2, S2, S3, and F3 with S4 and S5).
 - ``murcia_lbs_route.rst``: the top's clock tree, routing, GDS, sign-off and the project's own
   checks (C1, C2, TR1, TS1, C3, TR2, TS2, and the top on the rebuilt partition C4, TR3, TF3,
   TS3).

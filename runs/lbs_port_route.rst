@@ -239,8 +239,114 @@ of 20 in control (85.0%), lines 99.8% and branches 99.5%, bench egress 127.86 Gb
 skew 12.0 ps (core_clk) and 10.9 ps (port_clk) at SS against 47.1 and 50.0 ps, worst clock-pin
 slew 22.9 ps at TT, 17,576 logic cells and 25,306 placed cells.
 
+Run F3, the partition with timed clock gates in shift mode
+----------------------------------------------------------
+
+F3 is the partition built again from global placement at a8c1358 (commits acb856d to a8c1358),
+for two findings. S3 left the port-clock chain heads behind clock gates at -71.0 ps of shift
+hold, which no flow stage saw. And the flat timing of TF3 read -10.25 ps at
+``u_port1/tx_data_q[66]/D``, because the top's port buffer (``input8317``, BUFx2, 29.8 ps at SS)
+sits between the top's pin, where the 400 ps budget holds, and the partition's pin.
+
+- The partition's port paths take 440 ps as their input and output delay.
+- ``flow/eco.tcl`` reads the SDC after the parasitics and, in shift mode, holds the scan flops'
+  SE pins at 1 in place of ``scan_en``, so the gated registers are timed.
+- A second functional ECO round (``8_2_eco``) follows the first, as at the top.
+
+Eight threads throughout. The tree stage's shift round saw the gated registers for the first
+time::
+
+   place: WNS 1.2 ps (target -47), TNS 0.0 ps, 19445 cells (RVT 18658, LVT 774, SLVT 13 = 0.1%)
+   cts: setup WNS 1.1 ps, TNS 0.0 ps at SS; hold 12.0 ps at SS, 4.9 ps at FF
+   eco: shift before: SS setup 509.4 ps (TNS 0.0), hold -95.1 ps (TNS -9765.4); FF setup 719.7 ps (TNS 0.0), hold -48.5 ps (TNS -5689.6)
+   eco: shift: 897 cells added, 897 new or resized
+   grt: setup WNS -71.7 ps, TNS -4626.5 ps at SS; hold 10.2 ps at SS, -14.2 ps at FF
+   grt: 25307 cells, 4561.8 um2, hold buffers 317.8 um2 (6.97%), SLVT 0.28% of cells
+   route: setup WNS -28.6 ps, TNS -285.1 ps at SS; hold 6.7 ps at SS, 0.8 ps at FF
+
+The first functional ECO stopped twice in the resizer on the same net::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place987/Y' and net 'net986' at grid (49305, 87495): found route to 1 pins, expected 78
+
+``net986`` is the 78-pin fan-out of ``tx_ready``, which the routing stage's repair had changed
+ahead of its incremental global route. A full ``global_route`` in the ECO session routed no net
+(every net has wires), and with the wires of ``net986`` removed, buffer removal's estimate on
+it overflowed the stack. Setup repair in the ECO now leaves buffer removal out, and on RSZ-0074
+it removes the named net's wires and repeats. The repair then resized one buffer and met the
+path on estimated wires, but it came out short once routed and extracted, and the second round
+found no move for it::
+
+   eco: func after: SS setup -3.8 ps (TNS -15.6), hold 18.5 ps (TNS 0.0); FF setup 187.2 ps (TNS 0.0), hold 2.3 ps (TNS 0.0)
+   eco: shift: 64 cells added, 64 new or resized
+   eco: func before: SS setup -4.6 ps (TNS -21.1), hold 18.6 ps (TNS 0.0); FF setup 186.5 ps (TNS 0.0), hold 3.2 ps (TNS 0.0)
+   eco: func after: SS setup -3.6 ps (TNS -14.8), hold 18.5 ps (TNS 0.0); FF setup 188.0 ps (TNS 0.0), hold 4.7 ps (TNS 0.0)
+   final: setup WNS -2.2 ps, TNS -6.4 ps at SS; hold 21.3 ps at SS, 4.7 ps at FF, 12.8 ps at TT
+   final: 25602 cells, 4583.4 um2, hold buffers 339.3 um2 (7.40%), SLVT 0.28% of cells
+   final: core_clk at SS: 5239 registers, latency 228.7 to 309.8 ps (mean 278.5), skew 81.1 ps
+
+============================ ============== ==============
+Figure                       F2             F3
+============================ ============== ==============
+Setup at SS (flow)           +14.2          -2.2
+Shift hold at SS (flow)      +29.3, gates   +12.5, gates
+                             untimed        timed
+Hold buffers                 6.60%          7.40%
+core_clk skew at SS          28.6 ps        81.1 ps
+Cells                        25,050         25,602
+============================ ============== ==============
+
+The seven failing endpoints are ``tx_data_q`` bits behind ``tx_ready``. Their path carries two
+hold buffers on the input and one at the flop's D pin (``hold6033``, 35 ps), which the shift
+round added: the ASAP7 scan flop's D-pin hold check has no condition on SE, so shift-mode hold
+is repaired on D paths that the flop does not capture while SE is 1. Those buffers now cost the
+functional port paths their margin.
+
+The skew comes from one register. ``u_reseq.u_cell_buffer.slot_state[4]`` hangs on the
+level-four buffer ``clkbuf_4_6__f_core_clk_regs`` instead of a leaf, about 40 ps ahead of the
+other registers. Without it the registers spread over about 50 ps at SS.
+
+Run S4, sign-off of F3
+----------------------
+
+``signoff run signoff/lbs_port.toml --record`` on F3 at a8c1358 (4 cores, 14 minutes)::
+
+   FAIL  electrical   11 of 13 items passed, 158 s
+           fail slew/func/FF: 20 pins over; worst _27308_/A 0.3324 ns (at most 0.32), _27314_/A 0.3323 ns (at most 0.32)
+   FAIL  slack        35 of 37 items passed, 158 s
+           fail setup/func/SS: -0.002581 ns (at least 0), tx_ready to tx_data_q[127]/D; 6 of 14908 endpoints miss, by 0.008457 ns in all
+           fail pending/hold/shift/*: nothing fails under the pending row lbs_port:slack:hold/shift/*: remove the row
+   SIGNOFF FAIL lbs_port (not signed off): 25 passed; failed: slack, electrical
+
+============= ======= ======= ======= ==============================================
+Mode          SS      TT      FF      Worst path
+============= ======= ======= ======= ==============================================
+func setup    -2.6    +124.8  +188.5  tx_ready to tx_data_q[127]/D
+func hold     +13.9   +7.7    +3.9
+shift setup   +528.5          +727.6
+shift hold    +22.8   +12.8   +4.7
+============= ======= ======= ======= ==============================================
+
+The shift-mode hold of S3 is met with the gated registers timed. Two new misses replace it. The
+setup miss is the port path described under F3. The slew misses are all 20 loads of
+``net1304`` (``place1305``, BUFx10 LVT, 94 pins), at FF only and 0 at SS, and the partition's
+ECO rounds do not repair slew. Power is 39.71 mW on the workload, IR drop 0.69%, mutants 29 of 30
+and 19 of 20 in control (the new runs ``order_full`` and ``partial_turn`` catch 99 and 104),
+lines 99.8% and branches 99.5%, bench egress 127.86 Gb/s.
+
+Run S5, sign-off of F3 with its pending rows
+--------------------------------------------
+
+The same layout, with the S3 row for the shift-mode hold dropped and rows for the two misses of S4
+added to ``signoff/pending`` (4 cores, 15 minutes)::
+
+   SIGNOFF OPEN lbs_port (not signed off): 25 passed; open: slack, electrical
+
 Open
 ----
 
-- Shift-mode hold at the port-clock chains' first flops (S2): the flow's shift-mode timing must
-  time the registers behind clock gates, then both levels are built again.
+- Setup at SS on the ``tx_ready`` fan-out into ``tx_data_q`` (S4, -2.6 ps). The shift-mode hold
+  buffers on those D pins and the 40 ps allowance for the top's port buffer meet on one path.
+- Slew at FF on ``net1304`` (S4, 20 pins at up to 332 ps): the partition's ECO rounds need the
+  slew repair that the top's rounds have.
+- core_clk skew of 81.1 ps at SS in F3, from one register on a level-four tree buffer, against
+  80 ps. The own checks have not been run on F3.
