@@ -17,53 +17,50 @@ bank strip with its eight macros along the south edge.
 
 ## Targets and results
 
-Both levels are routed, repaired by the scripted ECO in both modes and
-streamed to GDS, and `signoff run` has been run on each. The figures come from
-the layouts built at commit 5a861fd (the partition's runs R3, E3 and F2) and
-ee734b7 to 4c6e16c (the top's runs C4, TR3 and TF3 on the partition's views),
-from the sign-off runs S3 (commit d538583) and TS3 (commit 4c6e16c) of
-[runs/lbs_port_route.rst](runs/lbs_port_route.rst) and
-[runs/murcia_lbs_route.rst](runs/murcia_lbs_route.rst), and from the
-project's own checks on those layouts (`make checks`, with hold_buffers and
-flat_timing as of c50f585, which times the registers behind clock gates in
-shift mode). Timing is on extracted
-parasitics with 5% OCV. The macro's figures rest on its typical view (scaled
-by 1.5 at SS), so they are estimates.
+The partition was built again at a8c1358 (run F3 of
+[runs/lbs_port_route.rst](runs/lbs_port_route.rst)) and signed off in runs S4
+and S5 (commit 1ae4feb). The top's figures still come from the layout built
+at ee734b7 to 4c6e16c on the previous partition F2 (runs C4, TR3 and TF3 of
+[runs/murcia_lbs_route.rst](runs/murcia_lbs_route.rst)) and its sign-off
+TS3 (commit 4c6e16c). The project's own checks ran on F2 and TF3 (`make
+checks`, with hold_buffers and flat_timing as of c50f585) and have not been
+run on F3. Timing is on extracted parasitics with 5% OCV. The macro's figures
+rest on its typical view (scaled by 1.5 at SS), so they are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, S3, TS3 |
-| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix` |
-| Setup at SS (extracted) | 0 or better | `lbs_port` +15.8 ps; `murcia_lbs` +20.2 ps | S3, TS3 |
-| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +2.5 / +6.0 / +1.8 ps; `murcia_lbs` +8.4 / +6.6 / -0.7 ps (2 macro inputs at FF) | S3, TS3 |
-| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` -71.0 / -36.7 / -20.8 ps (12 to 37 port-clock flops behind clock gates); `murcia_lbs` +8.4 / +6.6 / -0.7 ps | S3, TS3 |
-| Flat timing of the hierarchy | 0 or better | functional setup -10.25 ps at SS (each partition copy's tx port path), hold -0.71 ps at FF | `make check-flat_timing` |
-| Hold buffers | under 8% of standard-cell area | 6.60% (`lbs_port`), 5.06% (`murcia_lbs`) | `make check-hold_buffers` |
-| Hold by level, mode and corner (own check) | 0 or better | `lbs_port` func +2.5 / +6.0 / +1.8 ps, shift -75.1 / -40.6 / -23.2 ps; `murcia_lbs` func +8.4 / +6.6 / -0.7 ps, shift +8.4 / +6.6 / -0.7 ps (SS / TT / FF) | `make check-hold_buffers` |
-| core_clk skew in a partition | 80 ps | 28.6 ps at SS | `make check-clock_tree` |
-| core_clk skew across the hierarchy | 100 ps | 66.5 ps at SS, 48.3 at TT, 44.5 at FF | `make check-clock_tree` |
-| Insertion delay in a partition | 350 ps | 293.8 ps at SS | `make check-clock_tree` |
-| Insertion delay from the root | 595 ps | 533.7 ps at SS | `make check-clock_tree` |
-| Clock-pin slew at TT | 60 ps | 22.9 ps (`lbs_port`), 30.0 ps (`murcia_lbs`) | S3, TS3 |
-| Port registers near the mean arrival | 5% of the period | 12.0 ps (core_clk) and 10.9 ps (port_clk) at SS in `lbs_port`, against 47.1 and 50.0 ps | S3 |
-| Slew at every pin | Liberty and SDC limits (320 ps) | `lbs_port` clean; `murcia_lbs` 3 pins at up to 332 ps at SS | S3, TS3 |
-| SLVT share | at most 32% | 0.25% at both levels | `make check-slvt_share` |
+| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, S5, TS3 |
+| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix`, S5 |
+| Setup at SS (extracted) | 0 or better | `lbs_port` -2.6 ps (6 `tx_data_q` endpoints); `murcia_lbs` +20.2 ps | S5, TS3 |
+| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +13.9 / +7.7 / +3.9 ps; `murcia_lbs` +8.4 / +6.6 / -0.7 ps (2 macro inputs at FF) | S5, TS3 |
+| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +22.8 / +12.8 / +4.7 ps, with the registers behind clock gates timed; `murcia_lbs` +8.4 / +6.6 / -0.7 ps | S5, TS3 |
+| Flat timing of the hierarchy | 0 or better | functional setup -10.25 ps at SS (each copy's tx port path), hold -0.71 ps at FF, on F2 and TF3 | `make check-flat_timing` |
+| Hold buffers | under 8% of standard-cell area | 7.40% (`lbs_port`, F3 flow report), 5.06% (`murcia_lbs`) | F3, `make check-hold_buffers` |
+| core_clk skew in a partition | 80 ps | 81.1 ps at SS in F3 (one register on a level-four tree buffer); 28.6 ps in F2 | F3 flow report, `make check-clock_tree` on F2 |
+| core_clk skew across the hierarchy | 100 ps | 66.5 ps at SS, 48.3 at TT, 44.5 at FF (F2 and TF3) | `make check-clock_tree` |
+| Insertion delay in a partition | 350 ps | 309.8 ps at SS (F3); 293.8 ps (F2) | F3 flow report, `make check-clock_tree` |
+| Insertion delay from the root | 595 ps | 533.7 ps at SS (TF3) | `make check-clock_tree` |
+| Clock-pin slew at TT | 60 ps | 20.4 ps (`lbs_port`), 30.0 ps (`murcia_lbs`) | S5, TS3 |
+| Slew at every pin | Liberty and SDC limits (320 ps) | `lbs_port` 20 pins of one net at up to 332 ps at FF; `murcia_lbs` 3 pins at up to 332 ps at SS | S5, TS3 |
+| SLVT share | at most 32% | 0.28% (`lbs_port`, F3), 0.25% (TF3) | F3 flow report, `make check-slvt_share` |
 | Starting utilization of the partition | 54% | 54.02% (core 93.20 x 89.10 um) | `make check-floorplan_targets` |
 | Channels between partitions | at most 12 um | 6.012 um | `make check-floorplan_targets` |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | R3, TR3, S3, TS3 |
-| DRC and LVS | no class beyond a stock block's | clean at both levels | S3, TS3 |
-| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.75% and 0.78% in the partition, 1.56% and 1.71% at the top (vectorless) | `make check-ir_drop` |
-| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.65% and 0.67% in the partition; 4.30% and 2.62% at the top, where each macro draws its view's power plus 1.5 mW | S3, TS3 |
-| Power at TT on the workload | | 39.69 mW a partition, 235.4 mW in all | S3, TS3 |
-| Cells | about 20,000 per partition, 15,000 of the top's own | 17,576 and 14,249 logic cells; 84,553 over all levels | S3, TS3 |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | S3, TS3 |
-| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 and 17; `murcia_lbs` 30 and 19 | S3, TS3 |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | F3, TR3, S5, TS3 |
+| DRC and LVS | no class beyond a stock block's | clean at both levels | S5, TS3 |
+| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.75% and 0.78% in the partition, 1.56% and 1.71% at the top (vectorless, F2 and TF3) | `make check-ir_drop` |
+| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.69% in the partition (S5); 4.30% and 2.62% at the top, where each macro draws its view's power plus 1.5 mW (TS3, and again with signoff 1.6d on TF3) | S5, TS3 |
+| Power at TT on the workload | | 39.71 mW a partition (S5), 235.4 mW in all (TS3) | S5, TS3 |
+| Cells | about 20,000 per partition, 15,000 of the top's own | 17,576 and 14,249 logic cells; 84,553 over all levels | S5, TS3 |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | S5, TS3 |
+| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 and 19; `murcia_lbs` 30 and 19 (mutant runs on 5b7abe8) | S5, `signoff --only mutants` |
 
 ## Status
 
 The design is not signed off. `signoff run` ends in OPEN at the partition
-(S3, the shift-mode hold alone) and in FAIL at the top (TS3); every miss
-stands in [signoff/pending](signoff/pending) with its figure.
+(S5: setup at the tx port paths and slew on one net) and in FAIL at the top
+(TS3, on the previous partition); every miss stands in
+[signoff/pending](signoff/pending) with its figure. The top is being built
+again on F3's views, and its sign-off on them has not been run.
 
 RTL freeze: the RTL is frozen as it stands at 6631ab6. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit
@@ -73,16 +70,20 @@ Closed:
 
 - Specification, interface notes and review table, Murphi models and the
   reference model (`make model`), full RTL of both levels at plan size
-  (`FIFO_DEPTH` 12), the top-level bench (12 runs) and extra bench (8 runs),
+  (`FIFO_DEPTH` 12), the top-level bench (12 runs) and extra bench (10 runs),
   and the FIFO unit test.
 - Constraints of both levels and modes, and the flow of both levels from
   synthesis to GDS: scan, clock trees (the top's balanced against the
   partition's insertion delay at TT), global route with no overflow, detailed
-  route with no router violation, the routed ECO in both modes, fill, netlist,
-  SPEF and GDS, and hand-off views (`make handoff`).
-- Sign-off at the partition: every check but the shift-mode hold passes,
-  parasitics, power and IR drop included, now that the flops at output ports
-  no longer share their names with the ports' nets.
+  route with no router violation, the routed ECO in both modes with a second
+  functional round, fill, netlist, SPEF and GDS, and hand-off views
+  (`make handoff`).
+- Shift-mode hold at the partition: the ECO now holds the scan flops' own SE
+  pins at 1 in place of `scan_en`, so the registers behind clock gates are
+  timed and repaired (S3 read -71.0 ps there, S5 +22.8 ps).
+- The top's shift constraints give the partitions' port trees a clock of
+  their own, `scan_clk_port`, carrying the top registers' mean arrival as
+  source latency. A sign-off SDC check of TF3 with them passes.
 - Sign-off at the top: DRC, LVS, routing, parasitics, power, clocks,
   equivalence, crossings, bench, gate simulation, coverage and mutants pass.
 - The project's own checks, each seen to fail on its bad case
@@ -90,42 +91,49 @@ Closed:
   skew and insertion per level and across the hierarchy, floorplan targets,
   flat timing, SPEF annotation and IR drop, besides the four-state simulation
   (`make xcheck`) and the scan shift simulation (`make scan-shift`), which both
-  pass. Clock tree, SLVT share, floorplan targets, SPEF annotation and IR drop
-  pass.
+  pass on F2 and TF3.
 - Coverage in CI at both levels.
 
 Open:
 
-- Shift-mode hold at the partition, -71.0 ps at SS on the port-clock chains'
-  first flops. They sit behind clock gates, and the flow's shift sessions
-  hold `scan_en` at 1 on the port, where OpenSTA passes no edge through a
-  gate, so no flow stage times them. The own checks now move that hold onto
-  the scan flops' own SE pins and read -75.1 ps there. The same change in the
-  ECO found -76.1 ps on a copy of F2 and added 152 buffers. It needs a change
-  of `flow/eco.tcl`, which the clock tree stage reads too, and a rebuild of
-  both levels. In the flat hierarchy the same flops read +31.3 ps, since the
-  top's scan inputs count from its own, later mean.
+- Setup at the partition, -2.6 ps at SS on six `tx_data_q` bits behind the
+  `tx_ready` fan-out. The port paths are now closed against 440 ps, which
+  leaves room for the top's port buffer (flat timing of F2 read -10.25 ps
+  there). On the same path the shift round's hold buffers sit at the D pins,
+  because the scan flop's D-pin hold check has no condition on SE and
+  sign-off times it in shift mode. Neither functional ECO round found a move.
+- Slew at FF on the 20 loads of one partition net (332 ps against 320 ps).
+  The partition's ECO rounds do not repair slew yet.
+- core_clk skew of 81.1 ps in F3 against 80 ps, from one register that the
+  tree builder hung on a level-four buffer.
+- The flow's routing stage repairs timing ahead of its incremental global
+  route, so the nets it changes keep old guides. The ECO now works round the
+  resizer's stop on them (RSZ-0074); the routing stage itself is unchanged,
+  since the change would send both levels back through routing.
 - The top's hold at two macro inputs (-0.7 ps at FF) and three pins over the
-  slew limit (332 ps against 320 ps), after the ECO rounds.
-- The top's shift constraints give the partitions' port_clk pins their
-  source latency on the pins, which the sign-off's SDC check refuses. A clock
-  of its own at those pins, carrying the latency, is still to be tried. The
-  shift ECO also reads the constraints before the parasitics, so that latency
-  is taken without wires and it repairs up to 11 ps of output hold at the tx
-  pins that sign-off does not see.
+  slew limit (332 ps against 320 ps), after the ECO rounds of TF3. The top's
+  ECO rounds now repair slew first; that has run only on a copy of TF3's
+  route, where it inserted 3 buffers on 2 nets.
 - Sign-off's IR drop at the top, 4.30% at a bank macro: the command adds the
   locked 1.5 mW to each macro's own view power, about 7.4 mW a macro in all,
-  and has no way to take the specification's 1.5 mW a macro as the whole. The
-  pending row is marked as the command's, and the own check `ir_drop`, which
-  takes 1.5 mW a macro, stands in and passes (1.56% and 1.71%).
-- Flat functional setup -10.25 ps at each partition copy's tx port path.
+  and has no way to take the specification's 1.5 mW a macro as the whole.
+  Tried again with signoff 1.6d on TF3, with the same result. The pending row
+  is marked as the command's, and the own check `ir_drop`, which takes 1.5 mW
+  a macro, stands in and passes (1.56% and 1.71%).
+- Flat functional setup -10.25 ps at each partition copy's tx port path (F2
+  and TF3), to be measured again on F3 and the rebuilt top.
 - Depth 6 of the FIFO holds 0.749 of line rate, as the plan predicts. It is
   not the chosen depth.
-- Mutants that no run catches: at the partition, a VOQ state's commit term and
-  the partial-frame round-robin mask (both change only an order that the
-  interface leaves free), and two that the bench argues equivalent at the
-  top's pins (the credit manager's reserve pick and the resequencer's
-  first-take write); at the top, the credit manager's lend pick.
+- Mutants that no run catches: at the top, the credit manager's lend order
+  (survivor 90), which changes only how loans are shared among sources under
+  overload, where neither the plan nor the interface notes set a bound; at the
+  partition, two that are argued equivalent at the top's pins (the credit
+  manager's reserve pick, since at most one source is ever below its reserve,
+  and the resequencer's first-take write, since the top holds `fab_rx_hdr`
+  over a cell's four beats).
+- The `order_full` run catches mutant 99 only at some seeds (seed 1, which
+  sign-off uses, and 6 of seeds 2 to 9), and the bound of `partial_turn` (at
+  most 8 of 16 later cells may pass the lone cell) is a judgement.
 - The locked planned sizes (40,000 and 30,000 cells) are twice the
   specification's, which makes the size bar looser than intended.
 
