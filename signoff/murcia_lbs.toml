@@ -51,7 +51,7 @@ reason = "scan flops and chains are added after placement, and functional mode h
 top = "murcia_lbs_extra_tb"
 files = ["tb/murcia_lbs_extra_tb.sv"]
 timescale = "1ns/1fs"
-plusargs = ["+test=stranded", "+test=seqwrap", "+test=hold_long", "+test=testclock", "+test=hot_all", "+test=reuse", "+test=discard", "+test=frames", "+test=order_full", "+test=partial_turn"]
+plusargs = ["+test=stranded", "+test=seqwrap", "+test=hold_long", "+test=testclock", "+test=hot_all", "+test=reuse", "+test=discard", "+test=frames", "+test=order_full", "+test=partial_turn", "+test=lend_turn"]
 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]

@@ -35,6 +35,11 @@ module murcia_lbs_extra_tb;
   localparam int  PARK_CELLS = 36;           // enough to fill a queue and back up the ingress
   localparam int  LATER_CELLS = 16;          // cells queued behind the lone partial frame
   localparam int  LATER_PASS_MAX = 8;        // later cells that may leave before it
+  localparam real LEND_WARMUP_NS = 1000.0;   // three sources load the output, plus 0 to 500 ns
+  localparam real LEND_SETTLE_NS = 400.0;
+  localparam real LEND_WINDOW_NS = 1000.0;
+  localparam real LEND_PAUSE_NS = 300.0;
+  localparam real LEND_SURPLUS_MAX = 8.0;    // cells the late source may hold beyond the fewest
 
   localparam int SRC_IDLE = 0;
   localparam int SRC_FULL = 1;
@@ -59,7 +64,7 @@ module murcia_lbs_extra_tb;
   string  first_error = "";
   bit     judge;
   real    watchdog_ns;
-  string  inject;                    // bench self-test: rate, late, skip, clear, mux, edge, stall
+  string  inject;                    // bench self-test: rate, late, skip, clear, mux, edge, stall, pause
   bit     test_clocking = 1'b0;      // shift-mode clocking: scan_clk on the core tree
   bit     scan_steps = 1'b0;         // ports worked on scan_clk
   logic   test_mode_pin = 1'b0;
@@ -1663,6 +1668,85 @@ module murcia_lbs_extra_tb;
       error($sformatf("%0d cells lost without a reset", cells_lost));
   endtask
 
+  // Three sources load one output at full rate and share its lendable credits. The fourth
+  // joins later. Every loading source keeps its ingress FIFO and its VOQ full, so the cells
+  // that it has taken and not delivered differ from the others' by the credits it holds.
+  // Round-robin lending gives the late source one loan in four while the resequencer takes
+  // one cell in four from it, so it stays near its reserve. A fixed order instead lends
+  // every free credit to the first source in it until that source holds 16.
+  task automatic run_lend_turn();
+    int  dest;
+    int  late;
+    int  samples;
+    real held [4];
+    real fewest;
+    real surplus;
+    real largest;
+    largest = -1.0e9;
+    watchdog_ns = 80000.0;
+    start(16.0);
+    for (int round = 0; round < 16; round++) begin
+      dest = round % 4;
+      late = (dest + round / 4) % 4;
+      for (int p = 0; p < 4; p++)
+        if (p != late)
+          traffic(p, SRC_FULL, DEST_FIXED, dest);
+      wait_ns(LEND_WARMUP_NS + real'(draw(4) % 64'd500));
+
+      // late source joins
+      traffic(late, SRC_FULL, DEST_FIXED, dest);
+      if (inject == "pause") begin
+        for (int p = 0; p < 4; p++)
+          if (p != late)
+            src_mode[p] = SRC_IDLE;
+        wait_ns(LEND_PAUSE_NS);
+        for (int p = 0; p < 4; p++)
+          src_mode[p] = SRC_FULL;
+        wait_ns(LEND_SETTLE_NS - LEND_PAUSE_NS);
+      end else begin
+        wait_ns(LEND_SETTLE_NS);
+      end
+
+      // cells held per source
+      for (int s = 0; s < 4; s++)
+        held[s] = 0.0;
+      samples = 0;
+      window_open();
+      while ($realtime < win_t0 + LEND_WINDOW_NS) begin
+        wait_ns(10.0);
+        samples++;
+        for (int s = 0; s < 4; s++)
+          held[s] += real'(in_flight(s * 4 + dest));
+      end
+      window_close();
+      fewest = 1.0e9;
+      for (int s = 0; s < 4; s++) begin
+        held[s] = held[s] / real'(samples);
+        if (s != late && held[s] < fewest)
+          fewest = held[s];
+      end
+      surplus = held[late] - fewest;
+      if (surplus > largest)
+        largest = surplus;
+      $display("INFO port %0d, source %0d late: cells held by sources 0 to 3 %0.1f %0.1f %0.1f %0.1f, delivered %0d %0d %0d %0d",
+               dest, late, held[0], held[1], held[2], held[3], win_from[dest][0], win_from[dest][1],
+               win_from[dest][2], win_from[dest][3]);
+      if (surplus > LEND_SURPLUS_MAX)
+        error($sformatf("port %0d: late source %0d holds %0.1f cells, %0.1f more than the fewest of the others",
+                        dest, late, held[late], surplus));
+      for (int s = 0; s < 4; s++)
+        if (win_from[dest][s] == 0)
+          error($sformatf("port %0d: source %0d delivered nothing in the window", dest, s));
+      drain(2000.0);
+      final_check();
+      idle_all();
+      resume();
+    end
+    $display("FIGURE lend_turn_surplus %0.1f", largest);
+    if (cells_lost != 0)
+      error($sformatf("%0d cells lost without a reset", cells_lost));
+  endtask
+
   // MAIN
   initial begin : main
     judge = 1'b0;
@@ -1770,6 +1854,7 @@ module murcia_lbs_extra_tb;
       "frames":       run_frames();
       "order_full":   run_order_full();
       "partial_turn": run_partial_turn();
+      "lend_turn":    run_lend_turn();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 build=build/tb-extra
 threads=4
 period=0.941
-runs=(stranded seqwrap hold_long testclock hot_all reuse discard frames order_full partial_turn)
+runs=(stranded seqwrap hold_long testclock hot_all reuse discard frames order_full partial_turn lend_turn)
 selftest=0
 if [ "${1:-}" = --selftest ]; then
   selftest=1
@@ -39,7 +39,7 @@ if [ $selftest = 1 ]; then
   status=0
   for bad in "stranded rate" "stranded late" "seqwrap skip" "hold_long rate" "hold_long clear" \
              "testclock mux" "testclock edge" "hot_all rate" "hot_all stall" "reuse skip" \
-             "order_full stall" "partial_turn late"; do
+             "order_full stall" "partial_turn late" "lend_turn pause"; do
     set -- $bad
     last=$(timeout 120 "$build"/obj/murcia_lbs_extra_tb +test=$1 +inject=$2 +period_ns=$period 2>&1 \
            | grep -v '^- ' | grep -v '^$' | tail -1)
