@@ -102,7 +102,10 @@ set eco(corners)        {SS FF}
 set eco(setup_margin)   8
 set eco(hold_margin)    5
 set eco(route_attempts) 3
-set eco(slew_margin)    ""
+
+# One fan-out net of the routed partition came out just over the slew limit at FF, so the
+# functional rounds repair slew and capacitance first, with 10% margin, as at the top.
+set eco(slew_margin)    10
 
 # VIEWS
 # The port clock stays ideal in the partition's timing views (see flow/abstract.tcl).
