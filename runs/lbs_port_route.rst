@@ -341,12 +341,95 @@ added to ``signoff/pending`` (4 cores, 15 minutes)::
 
    SIGNOFF OPEN lbs_port (not signed off): 25 passed; open: slack, electrical
 
+Run F4, the partition with slew repair in its ECO rounds
+--------------------------------------------------------
+
+F4 is the partition built again from synthesis at 1f9953b, for the two misses of S4: setup at
+the ``tx_data_q`` port paths and slew at FF on ``net1304``. The partition's ECO rounds now repair
+slew and capacitance first, with a margin of 10%, as the top's rounds do
+(``eco(slew_margin)`` in ``flow/lbs_port.cfg.tcl``). Nothing ahead of the ECO stage changed, and
+F4 matches F3 line for line up to routing. Eight threads throughout; synthesis to the finished
+GDS took 2 hours, of which routing 37 minutes and the three ECO rounds 72. A first attempt of the
+same commit was cut off during the shift round of ``8_eco`` when its machine stopped; the figures
+below are from the complete run on a clean build folder, and its first ECO round printed the same
+lines as the first attempt's.
+
+The stages' own lines::
+
+   place: WNS 1.2 ps (target -47), TNS 0.0 ps, 19445 cells (RVT 18658, LVT 774, SLVT 13 = 0.1%)
+   cts: setup WNS 1.1 ps, TNS 0.0 ps at SS; hold 12.0 ps at SS, 4.9 ps at FF
+   cts: core_clk at SS: 5239 registers, latency 258.0 to 342.4 ps (mean 309.2), skew 84.4 ps
+   grt: overflow 0
+   route: 0 router violations, 0 antenna violations
+   route: setup WNS -28.6 ps, TNS -285.1 ps at SS; hold 6.7 ps at SS, 0.8 ps at FF
+   eco: func before: SS setup -30.0 ps (TNS -306.4), hold 4.1 ps (TNS 0.0); FF setup 165.5 ps (TNS 0.0), hold -0.4 ps (TNS -0.4)
+   eco: func: 215 cells added, 224 new or resized
+   eco: func after: SS setup 15.1 ps (TNS 0.0), hold 18.5 ps (TNS 0.0); FF setup 208.3 ps (TNS 0.0), hold 2.3 ps (TNS 0.0)
+   eco: shift before: SS setup 552.4 ps (TNS 0.0), hold -13.8 ps (TNS -14.4); FF setup 737.3 ps (TNS 0.0), hold 0.3 ps (TNS 0.0)
+   eco: shift: 68 cells added, 68 new or resized
+   eco: shift after: SS setup 552.5 ps (TNS 0.0), hold 7.9 ps (TNS 0.0); FF setup 737.4 ps (TNS 0.0), hold 3.3 ps (TNS 0.0)
+   eco: func before: SS setup -14.3 ps (TNS -70.1), hold 18.6 ps (TNS 0.0); FF setup 194.9 ps (TNS 0.0), hold 3.3 ps (TNS 0.0)
+   eco: func: 17 cells added, 18 new or resized
+   eco: func after: SS setup 13.5 ps (TNS 0.0), hold 18.5 ps (TNS 0.0); FF setup 207.5 ps (TNS 0.0), hold 4.7 ps (TNS 0.0)
+   final: setup WNS 15.0 ps, TNS 0.0 ps at SS; hold 21.3 ps at SS, 4.7 ps at FF, 12.8 ps at TT
+   final: 25607 cells, 4584.2 um2, hold buffers 339.5 um2 (7.41%), SLVT 0.32% of cells
+   final: core_clk at SS: 5239 registers, latency 228.7 to 309.8 ps (mean 278.5), skew 81.1 ps
+
+The slew repair inserted one buffer on one net and cloned two instances, and setup repair after
+it resized ten cells; the cloned driver split the ``tx_ready`` fan-out, which took the port paths
+from -30.0 to +15.1 ps where F3's round had reached -3.8 ps. The shift round's 68 hold buffers
+cost those paths 29 ps again (-14.3 ps), for the reason given under F3, and the second
+functional round recovered them (+13.5 ps, +15.0 ps in the final report).
+
+============================ ============== ==============
+Figure                       F3             F4
+============================ ============== ==============
+Setup at SS (flow, final)    -2.2           +15.0
+Hold at SS / FF / TT (flow)  21.3/4.7/12.8  21.3/4.7/12.8
+Hold buffers                 7.40%          7.41%
+core_clk skew at SS          81.1 ps        81.1 ps
+Cells                        25,602         25,607
+============================ ============== ==============
+
+The skew is F3's: ``u_reseq.u_cell_buffer.slot_state[4]`` stays on the level-four buffer
+``clkbuf_4_6__f_core_clk_regs``. Read with SS alone on F4's tree database, that register's clock
+arrives at 249.5 ps and the next at 288.6 ps, and the latest (``u_assembler.tag[5].tag_value``,
+behind a clock gate) at 347.7 ps; without the one register the spread is 59 ps there. Moving it to
+a leaf buffer is a change to the tree stage, which sends the partition and the top back through
+routing, and it is not made here.
+
+Run S6, sign-off of F4
+----------------------
+
+``signoff run signoff/lbs_port.toml --record -j 4`` on F4 at 1f9953b, with S5's pending rows
+(15 minutes)::
+
+   FAIL  electrical   13 of 14 items passed, 117 s
+           fail pending/slew/*/FF: nothing fails under the pending row lbs_port:electrical:slew/*/FF: remove the row
+   FAIL  slack        36 of 37 items passed, 118 s
+           fail pending/setup/func/SS: nothing fails under the pending row lbs_port:slack:setup/func/SS: remove the row
+   SIGNOFF FAIL lbs_port (not signed off): 25 passed; failed: slack, electrical
+
+===== ====== ============ ============ ====================================================
+Mode  Corner Setup (ps)   Hold (ps)    Worst hold path
+===== ====== ============ ============ ====================================================
+func  SS     +14.3        +16.6        crd_in[0] to u_assembler.voq[0].u_state.crd_in/D
+func  TT     +141.0       +7.7         as at SS
+func  FF     +209.1       +3.9         scan_in[9] to u_reseq.u_cell_buffer.g_row[4].row_data[103]/SI
+shift SS     +528.5       +22.0        u_egress.entry[2].word[74]/QN to tx_data_q[74]/D
+shift TT     +657.7       +12.8        u_egress.entry[3].word[34]/QN to u_egress.rd_gray_sync[3]/SI
+shift FF     +727.6       +4.7         u_ingress.entry[0].word[133]/QN to u_ingress.entry[9].word[134]/SI
+===== ====== ============ ============ ====================================================
+
+Both misses of S4 are gone: the worst setup is +14.3 ps at ``tx_data_q[121]``, and the worst slew
+is 287 ps at FF and 279 ps at SS against 320 ps. The run fails only on the two pending rows that no
+longer name a miss. Everything else is as in S5: DRC and LVS clean, IR drop 0.66% (VDD) and 0.69%
+(VSS), 39.71 mW on the workload, clock-pin slew 20.4 ps at TT, port skew 23.7 ps at SS against
+47.1 ps, mutants 29 of 30 and 19 of 20 in control, lines 99.8% and branches 99.5%, bench egress
+127.86 Gb/s.
+
 Open
 ----
 
-- Setup at SS on the ``tx_ready`` fan-out into ``tx_data_q`` (S4, -2.6 ps). The shift-mode hold
-  buffers on those D pins and the 40 ps allowance for the top's port buffer meet on one path.
-- Slew at FF on ``net1304`` (S4, 20 pins at up to 332 ps): the partition's ECO rounds need the
-  slew repair that the top's rounds have.
-- core_clk skew of 81.1 ps at SS in F3, from one register on a level-four tree buffer, against
-  80 ps. The own checks have not been run on F3.
+- core_clk skew of 81.1 ps at SS in F4 (the flow's report), from one register on a level-four
+  tree buffer, against 80 ps; see F4.
