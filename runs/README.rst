@@ -202,6 +202,39 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
      - 4,594.6
      - 25,858 placed
 
+   * - F4
+     - lbs_port
+     - 1f9953b (from synthesis)
+     - routed, ECO both modes and a second functional round with slew repair, fill, GDS
+     - +15.0
+     - 0.0
+     - +21.3 SS, +4.7 FF, +12.8 TT
+     - 0
+     - 0 router violations
+     - 4,584.2 (cells only)
+     - 25,607
+   * - S6
+     - lbs_port
+     - 1f9953b, on F4, pending rows of S5
+     - sign-off (FAIL on two stale pending rows)
+     - +14.3
+     - 0.0
+     - +3.9 func FF, +4.7 shift FF
+     - 
+     - 0 (routing, drc)
+     - 4,595.4
+     - 25,863 placed
+   * - S7
+     - lbs_port
+     - cec7eb7, on F4
+     - sign-off (PASS)
+     - +14.3
+     - 0.0
+     - +3.9 func FF, +4.7 shift FF
+     - 
+     - 0 (routing, drc)
+     - 4,595.4
+     - 25,863 placed
    * - C1
      - murcia_lbs
      - f036508
@@ -311,7 +344,8 @@ Records
 - ``murcia_lbs_place.rst``: the top's flow through placement (T1, T2), the bank cut, the
   abstract's clock-tree arcs and the placement density.
 - ``lbs_port_route.rst``: the partition's clock trees, routing, ECO, GDS and sign-off (R1, R2,
-  E1, E2, F1, S1, the rebuilt partition R3, E3, F2, S2, S3, and F3 with S4 and S5).
+  E1, E2, F1, S1, the rebuilt partition R3, E3, F2, S2, S3, F3 with S4 and S5, and F4 with S6
+  and S7).
 - ``murcia_lbs_route.rst``: the top's clock tree, routing, GDS, sign-off and the project's own
   checks (C1, C2, TR1, TS1, C3, TR2, TS2, and the top on the rebuilt partition C4, TR3, TF3,
   TS3).

@@ -428,6 +428,19 @@ longer name a miss. Everything else is as in S5: DRC and LVS clean, IR drop 0.66
 47.1 ps, mutants 29 of 30 and 19 of 20 in control, lines 99.8% and branches 99.5%, bench egress
 127.86 Gb/s.
 
+Run S7, sign-off of F4 without the stale rows
+---------------------------------------------
+
+The same layout at the commit that drops the two rows from ``signoff/pending``.
+
+``signoff run signoff/lbs_port.toml --record -j 4`` on F4 at cec7eb7 (15 minutes), with the same
+figures as S6::
+
+   SIGNOFF PASS lbs_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The partition is signed off by the command. The project's own clock-tree check still reads the
+skew in the partition over its 80 ps (see Open).
+
 Open
 ----
 
