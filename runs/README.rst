@@ -335,6 +335,39 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
      - 0 (outside stock classes)
      - 3,865.9
      - 24,125 placed
+   * - TR4
+     - murcia_lbs
+     - 1f9953b (C5 on F4's views)
+     - routed
+     - +5.3
+     - 0.0
+     - +3.2 SS, -9.1 FF
+     - 0
+     - 0 router violations
+     - 3,763.4 (cells only)
+     - 22,504
+   * - TF4
+     - murcia_lbs
+     - 1f9953b
+     - ECO both modes and a second functional round with slew repair, fill, GDS
+     - +17.5
+     - 0.0
+     - +10.6 SS, +5.1 FF, +9.5 TT
+     - 0
+     - 0 router violations
+     - 3,781.2 (cells only)
+     - 22,748
+   * - TS4
+     - murcia_lbs
+     - 85ae780, on TF4
+     - sign-off (OPEN: ir, the command's row)
+     - +1.0
+     - 0.0
+     - +5.1 FF
+     - 
+     - 0 (outside stock classes)
+     - 3,803.6
+     - 23,260 placed
 
 Records
 -------
@@ -347,6 +380,6 @@ Records
   E1, E2, F1, S1, the rebuilt partition R3, E3, F2, S2, S3, F3 with S4 and S5, and F4 with S6
   and S7).
 - ``murcia_lbs_route.rst``: the top's clock tree, routing, GDS, sign-off and the project's own
-  checks (C1, C2, TR1, TS1, C3, TR2, TS2, and the top on the rebuilt partition C4, TR3, TF3,
-  TS3).
+  checks (C1, C2, TR1, TS1, C3, TR2, TS2, the top on the rebuilt partition C4, TR3, TF3,
+  TS3, and on the signed-off partition C5, TR4, TF4, TS4).
 - ``bench.rst``: the bench's throughput miss in ``test=mix`` and the room limit that cured it.

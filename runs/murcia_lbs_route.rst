@@ -380,3 +380,118 @@ IR drop at TT, own check (VDD / VSS)    4.42 / 4.70% 1.56 / 1.71%
 DRC markers outside stock classes       17           0
 ======================================= ============ ============
 
+Runs C5, TR4 and TF4, the top on the signed-off partition
+---------------------------------------------------------
+
+The top was built again from the partition's views on F4 (commit 1f9953b; the top's inputs are
+the same at af2f1e5), with each view written in a session of its own (the LEF, then SS, TT and FF
+alone) from the partition's SDC without ``set_driving_cell``. Against TR3, the top's ECO rounds
+now repair slew and capacitance first, and read the SDC after the parasitics, so the top
+registers' mean that the shift constraints give the port clocks includes the wires. Four threads
+to the tree, eight in routing and the ECO; 2 hours 7 minutes from the views to the GDS, of which
+routing took 35 minutes and the ECO rounds 77.
+
+The stages' own lines::
+
+   place: WNS -13.2 ps (target -47), TNS -13.8 ps, 18926 cells (RVT 16302, LVT 2612, SLVT 12 = 0.1%)
+   cts: registers 294.8 ps, partition pins at least 187.3 ps and their registers 173.5 ps later at TT
+   cts: 5 delay stages, registers now at 370.8 ps at TT
+   cts: setup WNS 4.0 ps, TNS 0.0 ps at SS; hold 13.3 ps at SS, 2.9 ps at FF
+   cts: core_clk at SS: 5272 registers, latency 494.5 to 555.1 ps (mean 521.8), skew 60.6 ps
+   cts: u_port0 registers at SS: 501.1 ps, -20.7 ps from the top's mean
+   eco: shift before: FF setup 522.4 ps (TNS 0.0), hold 2.9 ps (TNS 0.0)
+   eco: shift: 4 cells added, 4 new or resized
+   grt: overflow 0
+   route: 0 router violations, 0 antenna violations
+   route: setup WNS 5.3 ps, TNS 0.0 ps at SS; hold 3.2 ps at SS, -9.1 ps at FF
+   eco: func before: SS setup -9.7 ps (TNS -17.6), hold 0.8 ps (TNS 0.0); FF setup 207.2 ps (TNS 0.0), hold -9.1 ps (TNS -73.4)
+   eco: func: 241 cells added, 245 new or resized
+   eco: func after: SS setup 2.5 ps (TNS 0.0), hold 10.8 ps (TNS 0.0); FF setup 208.4 ps (TNS 0.0), hold 4.9 ps (TNS 0.0)
+   eco: shift: 1 cells added, 1 new or resized
+   eco: shift after: FF setup 536.8 ps (TNS 0.0), hold 4.9 ps (TNS 0.0)
+   eco: func: 2 cells added, 2 new or resized
+   eco: func after: SS setup 2.2 ps (TNS 0.0), hold 10.6 ps (TNS 0.0); FF setup 208.0 ps (TNS 0.0), hold 5.1 ps (TNS 0.0)
+   final: 258 router check markers, 0 antenna violations
+   final: setup WNS 17.5 ps, TNS 0.0 ps at SS; hold 10.6 ps at SS, 5.1 ps at FF, 9.5 ps at TT
+   final: 22748 cells, 3781.2 um2, hold buffers 132.1 um2 (3.49%), SLVT 0.21% of cells
+   final: core_clk at SS: 5272 registers, latency 474.1 to 525.0 ps (mean 504.2), skew 50.9 ps
+
+The shift round after the tree added 4 hold buffers, where TR3's added 952: with the SDC read after
+the parasitics, the port clocks' source latency counts the wires, and the tx outputs no longer read
+the 9 ps of hold at FF that sign-off did not find. The first functional ECO round took the macro
+inputs from -9.1 to +4.9 ps at FF and setup from -9.7 to +2.5 ps at SS. The finish stage's 258
+markers are the bare router checker's, tile-edge markers included; sign-off's routing and DRC
+checks decide.
+
+Run TS4, sign-off of TF4
+------------------------
+
+``signoff run signoff/murcia_lbs.toml --record -j 8`` on TF4, from commit 85ae780, with the
+partition's passing run S7 beside it (22 minutes)::
+
+   OPEN  ir           0 of 2 items passed, 595 s
+           fail drop/VDD: 4.294 % (at most 2), 30.1 mV at u_bank2.u_ram_low.u_macro (250.376, 19.104) [open: tool: ...]
+           fail drop/VSS: 2.6219 % (at most 2), 18.4 mV at u_port0 (51.81, 127.143) [open: tool: ...]
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN murcia_lbs (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+===== ====== ============ ============ ====================================================
+Mode  Corner Setup (ps)   Hold (ps)    Worst hold path
+===== ====== ============ ============ ====================================================
+func  SS     +1.0         +10.6        u_bank1.desc_group[2]/QN to u_bank1.desc_rows[2]/SI
+func  TT     +136.5       +9.5         u_xbar_in.g_input.in_data_q[191]/QN to u_bank1.desc_rows[297]/SI
+func  FF     +208.1       +5.1         bank_wr_data[36]/QN to u_bank0.u_ram_low.u_macro/wdata_in[36]
+shift SS     +190.8       +10.6        as in func
+shift TT     +415.6       +9.5         as in func
+shift FF     +540.1       +5.1         as in func
+===== ====== ============ ============ ====================================================
+
+The worst setup at SS is the output path ``u_port0/scan_out[15]`` to ``scan_out[15]`` (+1.0 ps);
+among the top's registers it is +58.7 ps, at a bank's clock-gate enable. Every check but ir
+passes: slack and electrical (worst slew 288 ps at SS against 320 ps) with none of TS3's rows,
+the shift-mode SDC with its clock ``scan_clk_port``, levels on the partition's S7, DRC and LVS,
+power 235.3 mW on the workload, clock-pin slew 33.4 ps at TT, mutants 30 of 30 and 20 of 20 in
+control, lines 99.8% and branches 99.6%. The ir row is the command's, as in TS3: 4.29% on VDD at a
+bank macro and 2.62% on VSS at ``u_port0``, with each macro drawing its view's power plus the
+locked 1.5 mW. Tried again with signoff 1.6d on TF4, with the same figures.
+
+The own checks on F4 and TF4 (``make checks``, 11 minutes):
+
+=================== ====== ==============================================================
+Check               Result Figures
+=================== ====== ==============================================================
+spef_annotation     pass   every loaded net fully annotated at both levels
+ir_drop             pass   lbs_port 0.72% and 0.81% against 1%; murcia_lbs 1.59% and 1.74%
+                           against 2% (142.9 mW with the partitions, vectorless)
+slvt_share          pass   0.32% and 0.21%
+floorplan_targets   pass   54.02%, channels 6.012 and 1.080 um
+hold_buffers        pass   7.41% and 3.49% of standard-cell area; worst hold +3.92 ps
+                           (lbs_port func FF), +5.11 ps (murcia_lbs FF, both modes)
+clock_tree          fail   lbs_port 81.1 ps at SS against 80 ps; across the hierarchy 85.5
+                           ps at SS, 59.2 at TT, 43.8 at FF against 100 ps; insertion 525.0
+                           ps at SS against 595 ps
+flat_timing         fail   func and shift FF hold -1.55 ps at u_regs.rb_rdata_q[30]/D (TNS
+                           -3.99 ps); func SS setup +12.74 ps
+=================== ====== ==============================================================
+
+The flat hold miss is a register-to-register path from ``u_port0/rb_rdata_q[30]`` through an
+inverter and the partition's port buffer straight into ``u_regs.rb_rdata_q[30]``, whose clock
+arrives 52 ps after the launching register's at FF. The top's timing through the partition's FF
+view reads that path above +5.1 ps; flat timing, with the partition's own wires and tree, reads
+6.7 ps less. The top's ECO holds no extra margin for the paths that start inside a partition. The
+scan shift simulation (``tests/scan/run.sh``, on the placed F4 and C5) passes on all chains, and
+the four-state simulation (``make xcheck``) passes.
+
+======================================= ============ ============
+Figure                                  TR3 / TS3    TR4 / TS4
+======================================= ============ ============
+worst setup at SS (sign-off)            +20.2 ps     +1.0 ps (output), +58.7 ps (registers)
+worst hold at FF (sign-off)             -0.7 ps (2)  +5.1 ps
+pins over the slew limit                3            0
+flat skew at SS / FF                    66.5 / 44.5  85.5 / 43.8
+flat setup at SS / hold at FF (func)    -10.25/-0.71 +12.74 / -1.55
+insertion from the root at SS (flat)    533.7 ps     525.0 ps
+top hold buffers                        5.06%        3.49%
+IR drop at TT, own check (VDD / VSS)    1.56 / 1.71% 1.59 / 1.74%
+sign-off verdict                        FAIL         OPEN (ir, the command's row)
+======================================= ============ ============

@@ -17,50 +17,50 @@ bank strip with its eight macros along the south edge.
 
 ## Targets and results
 
-The partition was built again at a8c1358 (run F3 of
-[runs/lbs_port_route.rst](runs/lbs_port_route.rst)) and signed off in runs S4
-and S5 (commit 1ae4feb). The top's figures still come from the layout built
-at ee734b7 to 4c6e16c on the previous partition F2 (runs C4, TR3 and TF3 of
-[runs/murcia_lbs_route.rst](runs/murcia_lbs_route.rst)) and its sign-off
-TS3 (commit 4c6e16c). The project's own checks ran on F2 and TF3 (`make
-checks`, with hold_buffers and flat_timing as of c50f585) and have not been
-run on F3. Timing is on extracted parasitics with 5% OCV. The macro's figures
-rest on its typical view (scaled by 1.5 at SS), so they are estimates.
+The partition was built again at 1f9953b (run F4 of
+[runs/lbs_port_route.rst](runs/lbs_port_route.rst)) and signed off in run S7
+(commit cec7eb7, `SIGNOFF PASS`). The top was built on F4's views from the
+same commit (runs C5, TR4 and TF4 of
+[runs/murcia_lbs_route.rst](runs/murcia_lbs_route.rst)) and its sign-off run
+TS4 is from commit 85ae780. The project's own checks ran on F4 and TF4
+(`make checks`, at 85ae780). Timing is on extracted parasitics with 5% OCV.
+The macro's figures rest on its typical view (scaled by 1.5 at SS), so they
+are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, S5, TS3 |
-| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix`, S5 |
-| Setup at SS (extracted) | 0 or better | `lbs_port` -2.6 ps (6 `tx_data_q` endpoints); `murcia_lbs` +20.2 ps | S5, TS3 |
-| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +13.9 / +7.7 / +3.9 ps; `murcia_lbs` +8.4 / +6.6 / -0.7 ps (2 macro inputs at FF) | S5, TS3 |
-| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +22.8 / +12.8 / +4.7 ps, with the registers behind clock gates timed; `murcia_lbs` +8.4 / +6.6 / -0.7 ps | S5, TS3 |
-| Flat timing of the hierarchy | 0 or better | functional setup -10.25 ps at SS (each copy's tx port path), hold -0.71 ps at FF, on F2 and TF3 | `make check-flat_timing` |
-| Hold buffers | under 8% of standard-cell area | 7.40% (`lbs_port`, F3 flow report), 5.06% (`murcia_lbs`) | F3, `make check-hold_buffers` |
-| core_clk skew in a partition | 80 ps | 81.1 ps at SS in F3 (one register on a level-four tree buffer); 28.6 ps in F2 | F3 flow report, `make check-clock_tree` on F2 |
-| core_clk skew across the hierarchy | 100 ps | 66.5 ps at SS, 48.3 at TT, 44.5 at FF (F2 and TF3) | `make check-clock_tree` |
-| Insertion delay in a partition | 350 ps | 309.8 ps at SS (F3); 293.8 ps (F2) | F3 flow report, `make check-clock_tree` |
-| Insertion delay from the root | 595 ps | 533.7 ps at SS (TF3) | `make check-clock_tree` |
-| Clock-pin slew at TT | 60 ps | 20.4 ps (`lbs_port`), 30.0 ps (`murcia_lbs`) | S5, TS3 |
-| Slew at every pin | Liberty and SDC limits (320 ps) | `lbs_port` 20 pins of one net at up to 332 ps at FF; `murcia_lbs` 3 pins at up to 332 ps at SS | S5, TS3 |
-| SLVT share | at most 32% | 0.28% (`lbs_port`, F3), 0.25% (TF3) | F3 flow report, `make check-slvt_share` |
+| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, S7, TS4 |
+| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix`, S7 |
+| Setup at SS (extracted) | 0 or better | `lbs_port` +14.3 ps (`tx_data_q[121]`); `murcia_lbs` +1.0 ps at the output `scan_out[15]`, +58.7 ps among its registers | S7, TS4 |
+| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +16.6 / +7.7 / +3.9 ps; `murcia_lbs` +10.6 / +9.5 / +5.1 ps | S7, TS4 |
+| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +22.0 / +12.8 / +4.7 ps, with the registers behind clock gates timed; `murcia_lbs` +10.6 / +9.5 / +5.1 ps | S7, TS4 |
+| Flat timing of the hierarchy | 0 or better | functional setup +12.74 ps at SS; hold -1.55 ps at FF in both modes at `u_regs.rb_rdata_q[30]`, a path from `u_port0` | `make check-flat_timing` on F4 and TF4 |
+| Hold buffers | under 8% of standard-cell area | 7.41% (`lbs_port`), 3.49% (`murcia_lbs`) | `make check-hold_buffers` on F4 and TF4 |
+| core_clk skew in a partition | 80 ps | 81.1 ps at SS (one register on a level-four tree buffer), 58.0 at TT, 45.3 at FF | `make check-clock_tree` on F4 |
+| core_clk skew across the hierarchy | 100 ps | 85.5 ps at SS, 59.2 at TT, 43.8 at FF | `make check-clock_tree` on F4 and TF4 |
+| Insertion delay in a partition | 350 ps | 309.8 ps at SS | `make check-clock_tree` on F4 |
+| Insertion delay from the root | 595 ps | 525.0 ps at SS | `make check-clock_tree` on F4 and TF4 |
+| Clock-pin slew at TT | 60 ps | 20.4 ps (`lbs_port`), 33.4 ps (`murcia_lbs`) | S7, TS4 |
+| Slew at every pin | Liberty and SDC limits (320 ps) | at most 287 ps (`lbs_port`, FF) and 288 ps (`murcia_lbs`, SS) | S7, TS4 |
+| SLVT share | at most 32% | 0.32% (`lbs_port`), 0.21% (`murcia_lbs`) | `make check-slvt_share` on F4 and TF4 |
 | Starting utilization of the partition | 54% | 54.02% (core 93.20 x 89.10 um) | `make check-floorplan_targets` |
 | Channels between partitions | at most 12 um | 6.012 um | `make check-floorplan_targets` |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | F3, TR3, S5, TS3 |
-| DRC and LVS | no class beyond a stock block's | clean at both levels | S5, TS3 |
-| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.75% and 0.78% in the partition, 1.56% and 1.71% at the top (vectorless, F2 and TF3) | `make check-ir_drop` |
-| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.69% in the partition (S5); 4.30% and 2.62% at the top, where each macro draws its view's power plus 1.5 mW (TS3, and again with signoff 1.6d on TF3) | S5, TS3 |
-| Power at TT on the workload | | 39.71 mW a partition (S5), 235.4 mW in all (TS3) | S5, TS3 |
-| Cells | about 20,000 per partition, 15,000 of the top's own | 17,576 and 14,249 logic cells; 84,553 over all levels | S5, TS3 |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | S5, TS3 |
-| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 and 19; `murcia_lbs` 30 and 19 (mutant runs on 5b7abe8) | S5, `signoff --only mutants` |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | F4, TR4, S7, TS4 |
+| DRC and LVS | no class beyond a stock block's | clean at both levels | S7, TS4 |
+| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.72% and 0.81% in the partition, 1.59% and 1.74% at the top (vectorless) | `make check-ir_drop` on F4 and TF4 |
+| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.66% and 0.69% in the partition (S7); 4.29% and 2.62% at the top, where each macro draws its view's power plus 1.5 mW (TS4) | S7, TS4 |
+| Power at TT on the workload | | 39.71 mW a partition, 235.3 mW in all | S7, TS4 |
+| Cells | about 20,000 per partition, 15,000 of the top's own | 17,576 and 14,249 logic cells; 84,553 over all levels | S7, TS4 |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | S7, TS4 |
+| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 and 19; `murcia_lbs` 30 and 20 | S7, TS4 |
 
 ## Status
 
-The design is not signed off. `signoff run` ends in OPEN at the partition
-(S5: setup at the tx port paths and slew on one net) and in FAIL at the top
-(TS3, on the previous partition); every miss stands in
-[signoff/pending](signoff/pending) with its figure. The top is being built
-again on F3's views, and its sign-off on them has not been run.
+The partition is signed off: `signoff run` ends in `SIGNOFF PASS` on F4
+(S7). The top is not signed off: its run TS4 ends in OPEN, with every check
+passing except IR drop, whose pending row is marked as the command's (see
+below). Every miss stands in [signoff/pending](signoff/pending) with its
+figure.
 
 RTL freeze: the RTL is frozen as it stands at 6631ab6. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit
@@ -70,70 +70,63 @@ Closed:
 
 - Specification, interface notes and review table, Murphi models and the
   reference model (`make model`), full RTL of both levels at plan size
-  (`FIFO_DEPTH` 12), the top-level bench (12 runs) and extra bench (10 runs),
+  (`FIFO_DEPTH` 12), the top-level bench (12 runs) and extra bench (11 runs),
   and the FIFO unit test.
 - Constraints of both levels and modes, and the flow of both levels from
   synthesis to GDS: scan, clock trees (the top's balanced against the
   partition's insertion delay at TT), global route with no overflow, detailed
-  route with no router violation, the routed ECO in both modes with a second
-  functional round, fill, netlist, SPEF and GDS, and hand-off views
-  (`make handoff`).
-- Shift-mode hold at the partition: the ECO now holds the scan flops' own SE
-  pins at 1 in place of `scan_en`, so the registers behind clock gates are
-  timed and repaired (S3 read -71.0 ps there, S5 +22.8 ps).
-- The top's shift constraints give the partitions' port trees a clock of
-  their own, `scan_clk_port`, carrying the top registers' mean arrival as
-  source latency. A sign-off SDC check of TF3 with them passes.
-- Sign-off at the top: DRC, LVS, routing, parasitics, power, clocks,
-  equivalence, crossings, bench, gate simulation, coverage and mutants pass.
+  route with no router violation, the routed ECO in both modes with slew
+  repair first and a second functional round, fill, netlist, SPEF and GDS,
+  and hand-off views (`make handoff`), each of the partition's timing views
+  written in a session with one corner.
+- Sign-off of the partition (S7): setup at the `tx_data_q` port paths (-2.6 ps
+  in S5, +14.3 ps now, since the slew repair's clone split the `tx_ready`
+  fan-out) and slew at FF (332 ps on one net in S5, 287 ps now).
+- Sign-off at the top: every check of TS4 but IR drop passes, the hold at the
+  macro inputs and the slew misses of TS3 among them, and the shift
+  constraints' `scan_clk_port` passes the SDC check.
 - The project's own checks, each seen to fail on its bad case
   (`make checks-selftest`): hold-buffer area and worst hold, SLVT share, clock
   skew and insertion per level and across the hierarchy, floorplan targets,
   flat timing, SPEF annotation and IR drop, besides the four-state simulation
   (`make xcheck`) and the scan shift simulation (`make scan-shift`), which both
-  pass on F2 and TF3.
-- Coverage in CI at both levels.
+  pass on F4 and the top placed on its views.
+- Coverage in CI at both levels, and mutants: the run `lend_turn` of the
+  extra bench now catches the credit manager's lend order (mutant 90).
 
 Open:
 
-- Setup at the partition, -2.6 ps at SS on six `tx_data_q` bits behind the
-  `tx_ready` fan-out. The port paths are now closed against 440 ps, which
-  leaves room for the top's port buffer (flat timing of F2 read -10.25 ps
-  there). On the same path the shift round's hold buffers sit at the D pins,
-  because the scan flop's D-pin hold check has no condition on SE and
-  sign-off times it in shift mode. Neither functional ECO round found a move.
-- Slew at FF on the 20 loads of one partition net (332 ps against 320 ps).
-  The partition's ECO rounds do not repair slew yet.
-- core_clk skew of 81.1 ps in F3 against 80 ps, from one register that the
-  tree builder hung on a level-four buffer.
-- The flow's routing stage repairs timing ahead of its incremental global
-  route, so the nets it changes keep old guides. The ECO now works round the
-  resizer's stop on them (RSZ-0074); the routing stage itself is unchanged,
-  since the change would send both levels back through routing.
-- The top's hold at two macro inputs (-0.7 ps at FF) and three pins over the
-  slew limit (332 ps against 320 ps), after the ECO rounds of TF3. The top's
-  ECO rounds now repair slew first; that has run only on a copy of TF3's
-  route, where it inserted 3 buffers on 2 nets.
-- Sign-off's IR drop at the top, 4.30% at a bank macro: the command adds the
+- Sign-off's IR drop at the top, 4.29% at a bank macro: the command adds the
   locked 1.5 mW to each macro's own view power, about 7.4 mW a macro in all,
   and has no way to take the specification's 1.5 mW a macro as the whole.
-  Tried again with signoff 1.6d on TF3, with the same result. The pending row
+  Tried again with signoff 1.6d on TF4, with the same result. The pending row
   is marked as the command's, and the own check `ir_drop`, which takes 1.5 mW
-  a macro, stands in and passes (1.56% and 1.71%).
-- Flat functional setup -10.25 ps at each partition copy's tx port path (F2
-  and TF3), to be measured again on F3 and the rebuilt top.
+  a macro, stands in and passes (1.59% and 1.74%).
+- core_clk skew of 81.1 ps at SS in the partition against 80 ps, from one
+  register (`u_reseq.u_cell_buffer.slot_state[4]`) that the tree builder hung
+  on a level-four buffer; without it the spread is about 59 ps. Moving it to a
+  leaf is a change to the tree stage, which sends both levels back through
+  routing.
+- Flat hold of -1.55 ps at FF (TNS -3.99 ps) at `u_regs.rb_rdata_q[30]`, from
+  `u_port0/rb_rdata_q[30]` through an inverter and the port buffer. The top,
+  timed through the partition's view, reads the path above +5.1 ps, and its
+  ECO keeps no extra hold margin on paths that start inside a partition.
+- The top's worst setup at SS is +1.0 ps, at the output `scan_out[15]`
+  from `u_port0`: met, with no margin.
+- The flow's routing stage repairs timing ahead of its incremental global
+  route, so the nets it changes keep old guides. The ECO works round the
+  resizer's stop on them (RSZ-0074); the routing stage itself is unchanged,
+  since the change would send both levels back through routing.
 - Depth 6 of the FIFO holds 0.749 of line rate, as the plan predicts. It is
   not the chosen depth.
-- Mutants that no run catches: at the top, the credit manager's lend order
-  (survivor 90), which changes only how loans are shared among sources under
-  overload, where neither the plan nor the interface notes set a bound; at the
-  partition, two that are argued equivalent at the top's pins (the credit
-  manager's reserve pick, since at most one source is ever below its reserve,
-  and the resequencer's first-take write, since the top holds `fab_rx_hdr`
-  over a cell's four beats).
+- Mutants that no run catches at the partition: two that are argued
+  equivalent at the top's pins (the credit manager's reserve pick, since at
+  most one source is ever below its reserve, and the resequencer's first-take
+  write, since the top holds `fab_rx_hdr` over a cell's four beats).
 - The `order_full` run catches mutant 99 only at some seeds (seed 1, which
-  sign-off uses, and 6 of seeds 2 to 9), and the bound of `partial_turn` (at
-  most 8 of 16 later cells may pass the lone cell) is a judgement.
+  sign-off uses, and 6 of seeds 2 to 9), and the bounds of `partial_turn` (at
+  most 8 of 16 later cells may pass the lone cell) and `lend_turn` are partly
+  judgements.
 - The locked planned sizes (40,000 and 30,000 cells) are twice the
   specification's, which makes the size bar looser than intended.
 
