@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 THREADS     ?= 8
 BUILD       := build
 
-.PHONY: all ci bench fifo-test unit model lint xcheck scan-shift signoff-function signoff-early signoff clean
+.PHONY: all ci bench fifo-test spef-test unit model lint xcheck scan-shift signoff-function signoff-early signoff clean
 
 all: ci
 
@@ -15,6 +15,10 @@ bench:
 
 fifo-test:
 	tests/fifo/run.sh
+
+# The flat SPEF join of the flat timing check, on a small top and partition.
+spef-test:
+	BUILD=$(BUILD) tests/spef/run.sh
 
 unit:
 	tests/unit/run.sh
@@ -50,7 +54,7 @@ signoff-early: place-lbs_port synth-murcia_lbs
 # The top's early run needs only the partition's timing views, so CI makes them from the placed
 # partition with ideal clocks instead of taking the partition through routing, in folders of its
 # own so that the finished views and the top built from them stay as they are.
-ci: lint unit fifo-test xcheck signoff-function gpl-lbs_port check-floorplan
+ci: lint unit fifo-test spef-test xcheck signoff-function gpl-lbs_port check-floorplan
 	$(MAKE) signoff-early ABSTRACT_SOURCE=$(BUILD)/lbs_port/5_place.odb ABSTRACT_CLOCKS=ideal ABSTRACT_SPEF= \
 	    TOP=$(BUILD)/ci/murcia_lbs TOP_VIEWS=$(BUILD)/ci/lbs_port_views
 

@@ -27,7 +27,7 @@ case "$check" in
   hold_buffers|slvt_share|clock_tree|floorplan_targets|flat_timing|spef_annotation|ir_drop) ;;
   *) echo "FAIL ${check:-check}: no such check"; exit 1 ;;
 esac
-for tool in openroad sta tclsh timeout; do
+for tool in openroad sta tclsh timeout python3; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
 case_kind=""
@@ -126,14 +126,34 @@ timing() {
   done
 }
 
+# The flat sessions read one SPEF of the whole hierarchy, joined from both levels' SPEFs. It is
+# made again whenever it is older than either of them or than its script.
+flat_spef=$out/flat.spef
+merge_flat_spef() {
+  local file
+  for file in "$CHECK_TOP_SPEF" "$CHECK_PORT_SPEF"; do
+    [ -f "$file" ] || fail "no SPEF $file to join"
+  done
+  if [ -f "$flat_spef" ] && [ "$flat_spef" -nt "$CHECK_TOP_SPEF" ] && [ "$flat_spef" -nt "$CHECK_PORT_SPEF" ] &&
+     [ "$flat_spef" -nt checks/merge_spef.py ] && [ "$(cat "$flat_spef.inputs" 2>/dev/null)" = "$CHECK_TOP_SPEF $CHECK_PORT_SPEF" ]; then
+    return
+  fi
+  rm -f "$flat_spef" "$flat_spef.inputs"
+  python3 checks/merge_spef.py "$CHECK_TOP_SPEF" "$CHECK_PORT_SPEF" "$flat_spef.tmp" u_port0 u_port1 u_port2 u_port3 \
+    || fail "the flat SPEF could not be joined"
+  mv "$flat_spef.tmp" "$flat_spef"
+  echo "$CHECK_TOP_SPEF $CHECK_PORT_SPEF" > "$flat_spef.inputs"
+}
+
 flat() {
+  merge_flat_spef
   for mode in $1; do
     for corner in $corners; do
       session flat_${mode}_$corner flat \
-        "$CHECK_TOP_NETLIST $CHECK_PORT_NETLIST $CHECK_TOP_SPEF $CHECK_PORT_SPEF $(constraints lbs_port $mode) \
+        "$CHECK_TOP_NETLIST $CHECK_PORT_NETLIST $flat_spef $(constraints lbs_port $mode) \
          $(constraints murcia_lbs $mode)" "$sta_cmd" checks/sessions/flat.tcl \
         CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_TOP_NETLIST=$CHECK_TOP_NETLIST CHECK_PORT_NETLIST=$CHECK_PORT_NETLIST \
-        CHECK_TOP_SPEF=$CHECK_TOP_SPEF CHECK_PORT_SPEF=$CHECK_PORT_SPEF
+        CHECK_FLAT_SPEF=$flat_spef
     done
   done
 }

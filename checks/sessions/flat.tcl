@@ -31,10 +31,10 @@ foreach copy $copies {
 puts "figure $prefix/instances [llength [get_cells -hierarchical *]]"
 
 # PARASITICS
-read_spef $::env(CHECK_TOP_SPEF)
-foreach copy $copies {
-    read_spef -path $copy $::env(CHECK_PORT_SPEF)
-}
+# One flat SPEF, in which every net that crosses a partition's pin is one net (checks/merge_spef.py).
+# Read as two SPEFs, such a net keeps only the piece on the top's side, without the driver or the
+# loads inside the partition, and was timed with no top-level wire at all.
+read_spef $::env(CHECK_FLAT_SPEF)
 annotation_figures $prefix
 
 # CONSTRAINTS
@@ -53,7 +53,7 @@ foreach copy $copies {
 set ::clock_tree_built 1
 read_sdc constraints/murcia_lbs_$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(CHECK_TOP_SPEF)
+read_spef $::env(CHECK_FLAT_SPEF)
 
 # The clocks are mapped from their arrivals, so every copy's commands are made before any of them
 # changes the timing.
