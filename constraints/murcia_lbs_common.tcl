@@ -76,4 +76,10 @@ proc apply_environment {} {
     set_timing_derate -late 1.05 -net_delay
     set_timing_derate -early $macro_early -cell_delay [get_lib_cells */fakeregfile_128x64]
     set_timing_derate -late $macro_late -cell_delay [get_lib_cells */fakeregfile_128x64]
+    # Implementation margin, never set at sign-off or in the hand-off SDC: only the flow's ECO
+    # rounds set flow_block_late_derate (flow/murcia_lbs.cfg.tcl), to time the partitions' own arcs
+    # longer, since flat timing reads paths out of the partitions a few ps worse than the views do.
+    if {[info exists ::flow_block_late_derate]} {
+        set_timing_derate -late $::flow_block_late_derate -cell_delay [get_lib_cells */lbs_port]
+    }
 }

@@ -31,10 +31,15 @@ apply_environment
 # loaded corners for hold and the largest for setup. Before the tree it is 0.
 source /opt/signoff/sdc.tcl
 lassign [::clock_arrival::measure scan_clk] name pins means
+# Implementation margin, never set at sign-off or in the hand-off SDC: only the flow's ECO rounds
+# set flow_port_shift_lag_ps (flow/murcia_lbs.cfg.tcl), by which flat timing found the partitions'
+# port registers clocked after that mean in this mode, so that shift-mode hold into them is
+# repaired against their real clock.
+set port_shift_lag [expr {[info exists ::flow_port_shift_lag_ps] ? $::flow_port_shift_lag_ps : 0.0}]
 if {[dict size $means]} {
     set means [lmap corner [dict keys $means] {mean_clock_arrival scan_clk $corner}]
-    set_clock_latency -source -min [tcl::mathfunc::min {*}$means] [get_clocks scan_clk_port]
-    set_clock_latency -source -max [tcl::mathfunc::max {*}$means] [get_clocks scan_clk_port]
+    set_clock_latency -source -min [expr {[tcl::mathfunc::min {*}$means] + $port_shift_lag}] [get_clocks scan_clk_port]
+    set_clock_latency -source -max [expr {[tcl::mathfunc::max {*}$means] + $port_shift_lag}] [get_clocks scan_clk_port]
 }
 
 # PORTS

@@ -127,7 +127,7 @@ LBS_PORT_ECO_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads 8 -no_init 
 
 cts-lbs_port:   $(LBS_PORT)/6_cts.odb
 route-lbs_port: $(LBS_PORT)/7_route.odb
-eco-lbs_port:   $(LBS_PORT)/8_2_eco.odb
+eco-lbs_port:   $(LBS_PORT)/8_3_eco.odb
 final-lbs_port: $(LBS_PORT)/6_final.gds
 
 $(LBS_PORT)/6_cts.sum: $(LBS_PORT)/5_place.odb flow/cts.tcl flow/clock_taps.tcl flow/eco.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) \
@@ -165,7 +165,19 @@ $(LBS_PORT)/8_2_eco.odb: $(LBS_PORT)/8_2_eco.sum
 	$(call lbs_port_stage,8_2_eco,$(call lbs_port_eco,func,8_eco.odb,8_2_eco.odb,$(LBS_PORT_ECO_OPENROAD)))
 	@grep "^eco:" $(LBS_PORT_LOGS)/8_2_eco.log
 
-$(LBS_PORT)/6_final.sum: $(LBS_PORT)/8_2_eco.odb flow/finish.tcl flow/clock_taps.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) lbs-port-always
+# Registers hung above the leaves move onto a leaf buffer's net (flow/eco_leaves.tcl), and a
+# functional and a shift-mode round repair the timing that the move changed.
+$(LBS_PORT)/8_3_eco.sum: $(LBS_PORT)/8_2_eco.odb flow/eco_leaves.tcl flow/eco.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) \
+                         lbs-port-always
+	$(call lbs_port_sum,cfg eco leaves)
+
+$(LBS_PORT)/8_3_eco.odb: $(LBS_PORT)/8_3_eco.sum
+	$(call lbs_port_stage,8_3_eco,BUILD_DIR=$(LBS_PORT) $(LBS_PORT_ECO_OPENROAD) flow/eco_leaves.tcl && \
+	    $(call lbs_port_eco,func,8_3_0_eco.odb,8_3_1_eco.odb,$(LBS_PORT_ECO_OPENROAD)) && \
+	    $(call lbs_port_eco,shift,8_3_1_eco.odb,8_3_eco.odb,$(LBS_PORT_ECO_OPENROAD)))
+	@grep "^leaves:\|^eco:" $(LBS_PORT_LOGS)/8_3_eco.log
+
+$(LBS_PORT)/6_final.sum: $(LBS_PORT)/8_3_eco.odb flow/finish.tcl flow/clock_taps.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) lbs-port-always
 	$(call lbs_port_sum,cfg finish)
 
 $(LBS_PORT)/6_final.gds: $(LBS_PORT)/6_final.sum

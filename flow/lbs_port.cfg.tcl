@@ -107,6 +107,16 @@ set eco(route_attempts) 3
 # functional rounds repair slew and capacitance first, with 10% margin, as at the top.
 set eco(slew_margin)    10
 
+# Registers that the tree builder hung one level above the leaves move onto the nearest leaf
+# buffer's net on the routed database (flow/eco_leaves.tcl), and a functional and a shift-mode round
+# repair what that moved. In F4 one register sat there, 32 ps ahead of the earliest other register,
+# and it alone took the SS skew to 81.1 ps.
+set leaves(source)       8_2_eco.odb
+set leaves(target)       8_3_0_eco.odb
+set leaves(leaf_pattern) clkbuf_leaf_*
+set leaves(leaf_output)  Y
+set leaves(max_moves)    20
+
 # VIEWS
 # The port clock stays ideal in the partition's timing views (see flow/abstract.tcl).
 set abstract(ideal_clocks) {port_clk}
@@ -114,7 +124,7 @@ set abstract(ideal_clocks) {port_clk}
 # FINISH
 # Fill has no decap, whose M1 shapes could meet the routed wires. Each Vt has its own fill, since
 # the filler placer matches a gap to its neighbours' implant.
-set finish(source)      8_2_eco.odb
+set finish(source)      8_3_eco.odb
 set finish(corners)     {SS FF TT}
 set finish(fill_cells)  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

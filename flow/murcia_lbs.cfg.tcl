@@ -186,6 +186,23 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
 }
 set eco(setup_margin)   0
 set eco(hold_margin)    5
+
+# Flat timing of the whole hierarchy on TF4 (with one joined SPEF) found two kinds of boundary
+# path that the top, through the partition's views, reads better than they are:
+# - func SS setup at scan_out[15] and scan_out[57], launched in a partition: -4.38 ps flat against
+#   +1.0 ps at the top. The ECO rounds time the partitions' arcs with a late derate of 1.06 in
+#   place of 1.05, about 6 ps on those 630 ps arcs.
+# - shift hold at each partition's tx_valid register from pN_tx_ready: -2.73 ps flat. In shift
+#   mode the port registers are clocked through the partition's port-clock mux, 82.8 ps after the
+#   mean arrival at the top's registers at FF (144 ps at SS), where the views put them. The shift
+#   ECO, which repairs at FF alone, adds that lag to scan_clk_port.
+# Sign-off and the other stages never see either.
+set eco(block_late_derate)  1.06
+set eco(port_shift_lag_ps)  82.8
+if {[info exists ::env(ECO_MODE)]} {
+    set ::flow_block_late_derate $eco(block_late_derate)
+    set ::flow_port_shift_lag_ps $eco(port_shift_lag_ps)
+}
 set eco(route_attempts) 3
 
 # A few long strip nets came out of routing just over the slew limit, so each functional round
