@@ -235,6 +235,28 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
      - 0 (routing, drc)
      - 4,595.4
      - 25,863 placed
+   * - F5
+     - lbs_port
+     - b765f33 (on F4's ECO database)
+     - register above the leaves moved to a leaf net, ECO both modes, fill, GDS
+     - +15.0
+     - 0.0
+     - +22.6 SS, +4.9 FF, +12.4 TT
+     - 0
+     - 0 router violations
+     - 4,586.6 (cells only)
+     - 25,640
+   * - S8
+     - lbs_port
+     - b765f33, on F5
+     - sign-off (PASS)
+     - +14.6
+     - 0.0
+     - +4.9 func FF, +4.9 shift FF
+     - 
+     - 0 (routing, drc)
+     - 4,597.8
+     - 25,896 placed
    * - C1
      - murcia_lbs
      - f036508
@@ -377,8 +399,8 @@ Records
 - ``murcia_lbs_place.rst``: the top's flow through placement (T1, T2), the bank cut, the
   abstract's clock-tree arcs and the placement density.
 - ``lbs_port_route.rst``: the partition's clock trees, routing, ECO, GDS and sign-off (R1, R2,
-  E1, E2, F1, S1, the rebuilt partition R3, E3, F2, S2, S3, F3 with S4 and S5, and F4 with S6
-  and S7).
+  E1, E2, F1, S1, the rebuilt partition R3, E3, F2, S2, S3, F3 with S4 and S5, F4 with S6
+  and S7, and F5 with S8).
 - ``murcia_lbs_route.rst``: the top's clock tree, routing, GDS, sign-off and the project's own
   checks (C1, C2, TR1, TS1, C3, TR2, TS2, the top on the rebuilt partition C4, TR3, TF3,
   TS3, and on the signed-off partition C5, TR4, TF4, TS4).

@@ -441,8 +441,67 @@ figures as S6::
 The partition is signed off by the command. The project's own clock-tree check still reads the
 skew in the partition over its 80 ps (see Open).
 
+Run F5, the register above the leaves moved onto a leaf
+--------------------------------------------------------
+
+At b765f33, on F4's routed and repaired database (``8_2_eco.odb``), 8 threads, 74 minutes for the
+new stage and 2 minutes for the finish. The stage ``8_3_eco`` runs ``flow/eco_leaves.tcl``: every
+register whose clock pin sits on a net that also drives leaf buffers (``clkbuf_leaf_*``) moves to
+the net of the nearest of those leaf buffers, so that it keeps its clock and its gating, and both
+nets lose their wires and are routed again (23 minutes, most of it the detailed router's passes over
+the whole block). A functional and a shift-mode ECO round follow, as after routing::
+
+   leaves: u_reseq.u_cell_buffer.slot_state\[4\]/CLK moved from clknet_4_6__leaf_core_clk_regs to clknet_leaf_58_core_clk_regs (leaf buffer clkbuf_leaf_58_core_clk_regs, 4.5 um away)
+   leaves: 1 registers moved, 2 nets routed again
+   leaves: 0 router violations, 0 antenna violations
+   eco: func before: SS setup 14.6 ps (TNS 0.0), hold 13.6 ps (TNS 0.0); FF setup 209.5 ps (TNS 0.0), hold 3.9 ps (TNS 0.0)
+   eco: func: 28 cells added, 28 new or resized
+   eco: func after: SS setup 14.7 ps (TNS 0.0), hold 21.4 ps (TNS 0.0); FF setup 209.6 ps (TNS 0.0), hold 4.7 ps (TNS 0.0)
+   eco: shift: 5 cells added, 5 new or resized
+   eco: shift after: SS setup 552.3 ps (TNS 0.0), hold 8.1 ps (TNS 0.0); FF setup 737.3 ps (TNS 0.0), hold 4.9 ps (TNS 0.0)
+   final: setup WNS 15.0 ps, TNS 0.0 ps at SS; hold 22.6 ps at SS, 4.9 ps at FF, 12.4 ps at TT
+   final: 25640 cells, 4586.6 um2, hold buffers 341.9 um2 (7.45%), SLVT 0.32% of cells
+   final: core_clk at SS: 5239 registers, latency 261.0 to 310.2 ps (mean 278.6), skew 49.1 ps
+
+One register was moved, the one that F4 left on the level-four buffer. Its clock now comes a leaf
+buffer later, so the paths into it lost hold at FF (3.9 ps before the round) and the two rounds
+added 33 cells.
+
+============================ ============== ==============
+Figure                       F4             F5
+============================ ============== ==============
+Setup at SS (flow, final)    +15.0          +15.0
+Hold at SS / FF / TT (flow)  21.3/4.7/12.8  22.6/4.9/12.4
+Hold buffers                 7.41%          7.45%
+core_clk skew at SS / TT / FF 81.1/58.0/45.3 49.1/36.1/28.7
+Cells                        25,607         25,640
+============================ ============== ==============
+
+The project's check ``clock_tree`` on F5 alone (``CHECK_LEVELS=lbs_port``) reads 49.2 ps at SS,
+36.0 ps at TT and 28.7 ps at FF against 80 ps.
+
+Run S8, sign-off of F5
+----------------------
+
+``signoff run signoff/lbs_port.toml --record -j 4`` on F5 at b765f33 (14 minutes)::
+
+   SIGNOFF PASS lbs_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+===== ====== ============ ============ ====================================================
+Mode  Corner Setup (ps)   Hold (ps)    Worst hold path
+===== ====== ============ ============ ====================================================
+func  SS     +14.6        +21.9        scan_in[7] to u_assembler.tag[10].tag_value[2]/SI
+func  TT     +141.3       +9.6         fab_rx_data[2] to fab_rx_data_reg[2]/D
+func  FF     +209.4       +4.9         u_ingress.entry[6].word[66]/QN to u_ingress.entry[8].word[62]/SI
+shift SS     +528.3       +22.3        u_egress.entry[2].word[74]/QN to tx_data_q[74]/D
+shift TT     +658.3       +12.4        u_reseq.u_cell_buffer.g_row[2].row_data[7]/QN to g_row[8].row_data[7]/SI
+shift FF     +727.7       +4.9         as in func at FF
+===== ====== ============ ============ ====================================================
+
+The worst setup is at ``tx_data_q[121]`` from ``tx_ready`` again. Slew at most 286 ps (FF) against
+320 ps, clock-pin slew 20.1 ps at TT, core_clk port skew 23.8 ps at SS against 47.1 ps, IR drop
+0.66% (VDD) and 0.69% (VSS), 39.71 mW on the workload, DRC and LVS clean, mutants 29 of 30 and 19
+of 20 in control, lines 99.8% and branches 99.5%, bench egress 127.86 Gb/s.
+
 Open
 ----
-
-- core_clk skew of 81.1 ps at SS in F4 (the flow's report), from one register on a level-four
-  tree buffer, against 80 ps; see F4.

@@ -9,19 +9,19 @@ lbs_port,bench_light_latency_ns,49.07
 lbs_port,bench_mix_gbps,127.97
 lbs_port,bench_order_gbps,128.09
 lbs_port,bench_perm_gbps,127.89
-lbs_port,cell_area_um2,4595.44
+lbs_port,cell_area_um2,4597.85
 lbs_port,core_area_um2,8304.48
 lbs_port,die_area_um2,8702.92
 lbs_port,excepted_endpoints,676
 lbs_port,exceptions,13
-lbs_port,hold_slack_ns,0.003915
+lbs_port,hold_slack_ns,0.004906
 lbs_port,max_delays_ns,0.941
 lbs_port,period_ns,0.941
-lbs_port,power_mw,39.71
-lbs_port,setup_slack_ns,0.014335
+lbs_port,power_mw,39.7105
+lbs_port,setup_slack_ns,0.014553
 lbs_port,synth_cells,18940
 lbs_port,timed_endpoints,30500
-lbs_port,wire_length_um,146530
+lbs_port,wire_length_um,146575
 murcia_lbs,bench_cycles,13217
 murcia_lbs,bench_egress_gbps,127.86
 murcia_lbs,bench_hold_gbps,127.92
