@@ -451,7 +451,12 @@ flop shifts on scan_clk. The partition's shift SDC creates ``scan_clk`` on its
 root at their ``port_clk`` pins, the shift SDC creates a second clock with
 scan_clk's edges, ``scan_clk_port``, on those four pins. It carries the mean
 arrival at the top's registers as its source latency, because the port trees
-hang on the core_clk tree in this mode. Port and core clocks are asynchronous.
+hang on the core_clk tree in this mode. That is an approximation: behind the
+partition's port-clock mux and its port tree, the port registers are clocked
+later than that mean in shift mode (82.8 ps at FF and 144 ps at SS in flat
+timing of the layout TF4). Flat timing of the hierarchy, which sees the real
+tree, is the judge of shift-mode hold into the port registers, and the top's
+ECO rounds add that lag to ``scan_clk_port`` so that they repair against it. Port and core clocks are asynchronous.
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
 period at most, with ``set_false_path -hold``, and no clock groups are used.
 
@@ -584,6 +589,13 @@ registers, and the macros' offset is stated beside them. The top's own
 registers are balanced against the partitions' internal insertion delay, so
 that partition registers and the top registers that face them see the same
 clock.
+
+Every register hangs on a leaf buffer. The tree builder can leave a register
+on a net one level above the leaves, beside the leaf buffers that net drives,
+where it is clocked a leaf buffer's delay ahead of the others; the partition's
+last ECO stage moves each such register onto the nearest leaf buffer's net on
+the same net, so that it keeps its clock and gating (one register in the
+layout F4, which alone took the skew at SS from 49 to 81 ps).
 
 The top's tree is built in this order:
 

@@ -478,7 +478,11 @@ The flat hold miss is a register-to-register path from ``u_port0/rb_rdata_q[30]`
 inverter and the partition's port buffer straight into ``u_regs.rb_rdata_q[30]``, whose clock
 arrives 52 ps after the launching register's at FF. The top's timing through the partition's FF
 view reads that path above +5.1 ps; flat timing, with the partition's own wires and tree, reads
-6.7 ps less. The top's ECO holds no extra margin for the paths that start inside a partition. The
+6.7 ps less. The top's ECO holds no extra margin for the paths that start inside a partition.
+(Correction, found after TS4: that flat figure was the check's own error. Flat timing read the
+two SPEFs one after the other, and the net from the partition's port buffer to
+``u_regs.rb_rdata_q[30]`` was timed with 0.54 fF and no wire, where its top-level wire has 15.9 fF
+and 33 ps at FF. See "Flat timing with one joined SPEF" below.) The
 scan shift simulation (``tests/scan/run.sh``, on the placed F4 and C5) passes on all chains, and
 the four-state simulation (``make xcheck``) passes.
 

@@ -41,6 +41,14 @@ on the routed database, functional mode first and then shift mode, one mode a
 session, and the finish stage of each level takes its result. A mode that
 needs no change leaves the routing as it is.
 
+At the partition a last stage, `8_3_eco`, moves every register that the tree
+builder hung on a net one level above the leaves onto the nearest leaf
+buffer's net (`flow/eco_leaves.tcl`), and runs a functional and a shift-mode
+round after it. At the top, the ECO rounds alone (`ECO_MODE` set) time the
+partitions' arcs with a late derate of 1.06 and put `scan_clk_port` 82.8 ps
+later in shift mode, the boundary gaps that flat timing showed; sign-off, the
+hand-off SDC and the other stages never see them (`flow/murcia_lbs.cfg.tcl`).
+
 ## Sign-off
 
 `make signoff` builds both levels to GDS and the hand-off views
