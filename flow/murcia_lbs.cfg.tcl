@@ -209,9 +209,19 @@ set eco(route_attempts) 3
 # repairs slew and capacitance first, with 10% margin.
 set eco(slew_margin)    10
 
+# PORT INPUT BUDGET
+# Hold buffers that take a MAC input's path from the top's port to the partition pin over the
+# partition's 40 ps at SS are taken out on the routed database (flow/eco_port_budget.tcl).
+set budget(source)       8_2_eco.odb
+set budget(target)       8_3_eco.odb
+set budget(ports)        {p*_rx_valid p*_rx_data[*] p*_rx_side[*] p*_tx_ready}
+set budget(limit_ps)     40
+set budget(hold_pattern) hold*
+set budget(max_removed)  80
+
 # FINISH
 # The partition's GDS is merged in, with its own empty macro cells.
-set finish(source)      8_2_eco.odb
+set finish(source)      8_3_eco.odb
 set finish(corners)     {SS FF TT}
 set finish(fill_cells)  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -38,7 +38,7 @@ scan-murcia_lbs:      $(TOP)/4_scan.odb
 place-murcia_lbs:     $(TOP)/5_place.odb
 cts-murcia_lbs:       $(TOP)/6_cts.odb
 route-murcia_lbs:     $(TOP)/7_route.odb
-eco-murcia_lbs:       $(TOP)/8_2_eco.odb
+eco-murcia_lbs:       $(TOP)/8_3_eco.odb
 final-murcia_lbs:     $(TOP)/6_final.gds
 
 # A stage runs again when the content of its inputs or the settings of the stages named changed.
@@ -192,7 +192,15 @@ $(TOP)/8_2_eco.odb: $(TOP)/8_2_eco.sum
 	$(call top_stage,8_2_eco,$(call top_eco,func,8_eco.odb,8_2_eco.odb))
 	@grep "^eco:" $(TOP_LOGS)/8_2_eco.log
 
-$(TOP)/6_final.sum: $(TOP)/8_2_eco.odb $(BUILD)/lbs_port/6_final.gds $(TOP_SHARED)/finish.tcl flow/clock_taps.tcl \
+# Hold buffers that take a MAC input past the partition's 40 ps on the top's side are taken out.
+$(TOP)/8_3_eco.sum: $(TOP)/8_2_eco.odb flow/eco_port_budget.tcl $(TOP_CFG) $(TOP_SDC) top-always
+	$(call top_sum,cfg budget)
+
+$(TOP)/8_3_eco.odb: $(TOP)/8_3_eco.sum
+	$(call top_stage,8_3_eco,$(TOP_ENV) $(TOP_ROUTE_OPENROAD) flow/eco_port_budget.tcl)
+	@grep "^budget:" $(TOP_LOGS)/8_3_eco.log | tail -8
+
+$(TOP)/6_final.sum: $(TOP)/8_3_eco.odb $(BUILD)/lbs_port/6_final.gds $(TOP_SHARED)/finish.tcl flow/clock_taps.tcl \
                     $(TOP_CFG) $(TOP_SDC) top-always
 	$(call top_sum,cfg finish)
 
