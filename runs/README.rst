@@ -390,6 +390,50 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
      - 0 (outside stock classes)
      - 3,803.6
      - 23,260 placed
+   * - C6 / TR5 / TF5
+     - murcia_lbs
+     - b765f33 (on F5's views, ECO-only boundary margins)
+     - ECO both modes and a second functional round, fill, GDS
+     - +22.9
+     - 0.0
+     - +17.8 SS, +5.0 FF, +11.1 TT
+     - 0
+     - 0 router violations
+     - 3,768.6 (cells only)
+     - 22,532
+   * - TS5
+     - murcia_lbs
+     - d53a68f, on TF5
+     - sign-off (OPEN: ir, the command's row); flat setup -27.65 ps at tx_data_q
+     - +9.7
+     - 0.0
+     - +5.0 FF
+     - 
+     - 0 (outside stock classes)
+     - 3,791.0
+     - 23,044 placed
+   * - TF6
+     - murcia_lbs
+     - 8a38d00 (8_3_eco on TF5)
+     - 66 hold buffers out of the MAC inputs, fill, GDS
+     - +22.8
+     - 0.0
+     - +17.7 SS, +5.0 FF, +11.1 TT
+     - 0
+     - 0 router violations
+     - 3,763.8 (cells only)
+     - 22,466
+   * - TS6
+     - murcia_lbs
+     - 8a38d00, on TF6
+     - sign-off (OPEN: ir, the command's row)
+     - +10.5
+     - 0.0
+     - +5.0 FF
+     - 
+     - 0 (outside stock classes)
+     - 3,786.2
+     - 22,978 placed
 
 Records
 -------
@@ -403,5 +447,6 @@ Records
   and S7, and F5 with S8).
 - ``murcia_lbs_route.rst``: the top's clock tree, routing, GDS, sign-off and the project's own
   checks (C1, C2, TR1, TS1, C3, TR2, TS2, the top on the rebuilt partition C4, TR3, TF3,
-  TS3, and on the signed-off partition C5, TR4, TF4, TS4).
+  TS3, on the signed-off partition C5, TR4, TF4, TS4, flat timing with one joined SPEF, and on
+  F5 C6, TR5, TF5, TS5, TF6 and TS6).
 - ``bench.rst``: the bench's throughput miss in ``test=mix`` and the room limit that cured it.

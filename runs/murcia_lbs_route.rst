@@ -499,3 +499,158 @@ top hold buffers                        5.06%        3.49%
 IR drop at TT, own check (VDD / VSS)    1.56 / 1.71% 1.59 / 1.74%
 sign-off verdict                        FAIL         OPEN (ir, the command's row)
 ======================================= ============ ============
+
+Flat timing with one joined SPEF
+--------------------------------
+
+Flat timing read the top's SPEF and then the partition's SPEF once for each copy. A net that
+crosses a partition pin is then in two pieces, and the timer looks a driver's wires up on the
+top-level net, whose piece holds neither the driver inside the partition nor the loads behind the
+pin: on TF4, ``u_port0``'s ``rb_rdata[30]`` was timed with 0.54 fF where its top-level wire alone
+has 15.9 fF and 2.6 kOhm. ``checks/merge_spef.py`` now joins both pieces of every such net into one
+(2,676 nets across 2,676 partition pins on TF4), and the flat sessions read that one SPEF. Rerun
+on F4 and TF4 (the stored layouts of TS4), flat timing read:
+
+=================================== ================== ==========================================
+Figure                              two SPEFs          one joined SPEF
+=================================== ================== ==========================================
+func SS setup                       +12.74 ps          -4.38 ps at ``scan_out[15]``, -1.14 ps at
+                                                       ``scan_out[57]``
+func FF hold                        -1.55 ps           +4.70 ps
+shift hold (SS / TT / FF)           +10.57/+0.70/-1.55 -2.73/-2.42/-2.14 ps at
+                                                       ``u_port0/tx_valid`` from ``p0_tx_ready``
+=================================== ================== ==========================================
+
+The rb_rdata miss of TS4's record was the check's own error. Two boundary paths stood instead:
+
+- ``scan_out[15]`` and ``[57]`` at SS: launched in a partition, read +1.0 ps by the top through
+  the view and 5.4 ps less flat.
+- shift-mode hold at each partition's ``tx_valid`` register from ``pN_tx_ready``. In shift mode
+  the port registers are clocked through the partition's port-clock mux, which flat timing puts
+  82.8 ps (FF) to 144 ps (SS) after the mean arrival at the top's registers, where the shift
+  constraints put ``scan_clk_port``. Through the view the top read +74.8 ps at FF there.
+
+Runs C6, TR5 and TF5, the top on F5's views
+-------------------------------------------
+
+At b765f33: the views written from F5, and the top's ECO rounds, and only they, time the
+partitions' arcs with a late derate of 1.06 and add 82.8 ps to ``scan_clk_port`` in shift mode,
+for the two boundary gaps above. Four threads to the tree, eight from routing on; 2 hours from the
+views to the GDS (routing 31 minutes, the ECO rounds 76)::
+
+   place: WNS 0.8 ps (target -47), TNS 0.0 ps, 18965 cells (RVT 16313, LVT 2639, SLVT 13 = 0.1%)
+   cts: setup WNS 1.8 ps, TNS 0.0 ps at SS; hold 14.8 ps at SS, 4.4 ps at FF
+   cts: core_clk at SS: 5272 registers, latency 496.9 to 545.3 ps (mean 517.7), skew 48.4 ps
+   eco: shift before: FF setup 527.7 ps (TNS 0.0), hold -6.9 ps (TNS -27.4)
+   eco: shift: 55 cells added, 55 new or resized
+   grt: overflow 0
+   route: setup WNS 19.7 ps, TNS 0.0 ps at SS; hold 12.6 ps at SS, -4.7 ps at FF
+   eco: func before: SS setup -0.2 ps (TNS -0.2), hold 12.6 ps (TNS 0.0); FF setup 203.0 ps (TNS 0.0), hold -4.7 ps (TNS -22.6)
+   eco: func: 137 cells added, 138 new or resized
+   eco: func after: SS setup 3.7 ps (TNS 0.0), hold 13.3 ps (TNS 0.0); FF setup 211.2 ps (TNS 0.0), hold 4.5 ps (TNS 0.0)
+   eco: shift: 19 cells added, 19 new or resized
+   eco: func after: SS setup 3.6 ps (TNS 0.0), hold 13.2 ps (TNS 0.0); FF setup 211.2 ps (TNS 0.0), hold 5.0 ps (TNS 0.0)
+   final: setup WNS 22.9 ps, TNS 0.0 ps at SS; hold 17.8 ps at SS, 5.0 ps at FF, 11.1 ps at TT
+   final: 22532 cells, 3768.6 um2, hold buffers 110.2 um2 (2.92%), SLVT 0.18% of cells
+
+The ECO rounds' SS setup is read with the extra derate (3.6 ps); the finish stage, without it,
+reads +22.9 ps. Run TS5 (``signoff run signoff/murcia_lbs.toml --record -j 8`` on TF5 at
+d53a68f, 23 minutes) ended ``SIGNOFF OPEN murcia_lbs (not signed off): 28 passed; open: ir``:
+setup +9.7 ps at SS at the output ``scan_out[9]`` (+58.3 ps among the registers), hold +5.0 ps at
+FF, levels on S8.
+
+But flat timing of F5 and TF5 read -27.65 ps at SS (TNS -548.5 ps) on the partitions' paths from
+``tx_ready`` to ``tx_data_q[121]``::
+
+   400.00  783.07 v input external delay
+     1.29  784.37 v p1_tx_ready (in)
+    29.66  814.03 v hold11907/Y (BUFx2_ASAP7_75t_R)
+    28.67  842.70 v input8311/Y (BUFx2_ASAP7_75t_R)
+    29.75  872.45 v hold11908/Y (BUFx2_ASAP7_75t_R)
+
+The shift-mode repair against the later ``scan_clk_port`` had put two hold buffers on each
+``pN_tx_ready``, 88 ps from the port to the partition pin where the partition closes its port
+paths against 40 ps there. The partition's view did not hold the top to that: through it, the top
+read +62.4 ps at ``u_port1/tx_ready``. 62 MAC inputs in all stood over the 40 ps with hold buffers
+on them.
+
+Run TF6, hold buffers out of the MAC inputs
+-------------------------------------------
+
+At 8a38d00, the stage ``8_3_eco`` (``flow/eco_port_budget.tcl``) on TF5's ``8_2_eco.odb``: every
+hold buffer on the way from a MAC input port to a partition pin whose top side is over 40 ps at SS
+comes out, and the nets are routed again (23 minutes)::
+
+   budget: p1_tx_ready to u_port1/tx_ready: 88.1 ps at SS over 40 ps, hold buffers hold11907 hold11908
+   budget: 66 hold buffers removed, 66 nets routed again
+   budget: 0 router violations, 0 antenna violations
+   final: setup WNS 22.8 ps, TNS 0.0 ps at SS; hold 17.7 ps at SS, 5.0 ps at FF, 11.1 ps at TT
+   final: 22466 cells, 3763.8 um2, hold buffers 105.4 um2 (2.80%), SLVT 0.18% of cells
+   final: core_clk at SS: 5272 registers, latency 475.8 to 538.3 ps (mean 504.6), skew 62.4 ps
+
+Run TS6, sign-off of TF6
+------------------------
+
+``signoff run signoff/murcia_lbs.toml --record -j 8`` on TF6 at 8a38d00, with S8 beside it (23
+minutes)::
+
+   OPEN  ir           0 of 2 items passed, 654 s
+           fail drop/VDD: 4.2984 % (at most 2), 30.1 mV at u_bank2.u_ram_low.u_macro (250.376, 19.104) [open: tool: ...]
+           fail drop/VSS: 2.6217 % (at most 2), 18.4 mV at u_port0 (51.81, 127.143) [open: tool: ...]
+   SIGNOFF OPEN murcia_lbs (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+===== ====== ============ ============ ====================================================
+Mode  Corner Setup (ps)   Hold (ps)    Worst hold path
+===== ====== ============ ============ ====================================================
+func  SS     +10.5        +12.2        scan_in[69] to u_bank3.desc_rows[362]/SI
+func  TT     +215.8       +11.1        u_bank1.desc_group[37]/QN to u_bank1.desc_rows[165]/SI
+func  FF     +278.5       +5.0         bank_wr_data[22]/QN to u_bank0.u_ram_low.u_macro/wdata_in[22]
+shift SS     +185.0       +11.0        as in func
+shift TT     +411.7       +11.1        as in func
+shift FF     +535.3       +5.0         as in func
+===== ====== ============ ============ ====================================================
+
+The worst setup at SS is the output path ``u_port0/scan_out[9]`` to ``scan_out[9]`` (+10.5 ps);
+among the top's registers it is +57.2 ps. Every check but ir passes: worst slew 297 ps at SS
+against 320 ps, clock-pin slew 26.1 ps at TT, levels on S8, DRC and LVS, power 235.4 mW on the
+workload, mutants 30 of 30 and 20 of 20 in control, lines 99.8% and branches 99.6%. The ir row is
+the command's, tried again with signoff 1.6d, with TS4's figures.
+
+The own checks on F5 and TF6 (``make checks``, 17 minutes):
+
+=================== ====== ==============================================================
+Check               Result Figures
+=================== ====== ==============================================================
+spef_annotation     pass   every loaded net fully annotated at both levels
+ir_drop             pass   lbs_port 0.72% and 0.81% against 1%; murcia_lbs 1.59% and 1.74%
+                           against 2%
+slvt_share          pass   0.32% and 0.18%
+floorplan_targets   pass   54.02%, channels 6.012 and 1.080 um
+hold_buffers        pass   7.45% and 2.80% of standard-cell area
+clock_tree          pass   lbs_port 49.2 ps at SS, 36.0 at TT, 28.7 at FF against 80 ps;
+                           across the hierarchy 66.2 ps at SS, 43.1 at TT, 41.5 at FF
+                           against 100 ps; insertion 538.3 ps at SS against 595 ps
+flat_timing         fail   func SS setup +0.20 ps (scan_out[9]); func SS hold -2.08 ps at
+                           u_bank3.desc_rows[362]/SI from scan_in[69]; shift hold -0.52 ps
+                           at TT and -0.98 ps at FF at u_port2/tx_valid D from p2_tx_ready
+=================== ====== ==============================================================
+
+The flat hold miss at ``u_bank3.desc_rows[362]/SI`` is a path from the input ``scan_in[69]``
+inside the top. Flat, the top's port budgets count from the mean arrival of every register, the
+partitions' included (494.1 ps at SS against the top's own 504.6 ps), so the input is launched
+about 10 ps earlier than in the top's own timing, which reads +12.2 ps there. The shift-mode miss
+at ``tx_valid`` is TF5's, with the hold buffers that covered it taken out for the partition's
+budget on ``tx_ready``; it is a D-pin check of a scan flop in shift mode, where the flop takes SI.
+
+======================================= ============== ==============
+Figure                                  TR4 / TS4      TF6 / TS6
+======================================= ============== ==============
+worst setup at SS (sign-off)            +1.0 (output)  +10.5 (output), +57.2 (registers)
+worst hold at FF (sign-off)             +5.1 ps        +5.0 ps
+partition core_clk skew at SS           81.1 ps        49.2 ps
+flat skew at SS / FF (joined SPEF)      not run        66.2 / 41.5
+flat setup at SS (joined SPEF)          -4.38 ps       +0.20 ps
+flat hold (joined SPEF)                 -2.73 ps       -2.08 ps (func SS), -0.98 ps (shift FF)
+top hold buffers                        3.49%          2.80%
+sign-off verdict                        OPEN (ir)      OPEN (ir, the command's row)
+======================================= ============== ==============

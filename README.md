@@ -17,47 +17,47 @@ bank strip with its eight macros along the south edge.
 
 ## Targets and results
 
-The partition was built again at 1f9953b (run F4 of
-[runs/lbs_port_route.rst](runs/lbs_port_route.rst)) and signed off in run S7
-(commit cec7eb7, `SIGNOFF PASS`). The top was built on F4's views from the
-same commit (runs C5, TR4 and TF4 of
-[runs/murcia_lbs_route.rst](runs/murcia_lbs_route.rst)) and its sign-off run
-TS4 is from commit 85ae780. The project's own checks ran on F4 and TF4
-(`make checks`, at 85ae780). Timing is on extracted parasitics with 5% OCV.
+The partition is run F5 of [runs/lbs_port_route.rst](runs/lbs_port_route.rst)
+(commit b765f33: F4 of 1f9953b with one register moved onto a leaf of the
+clock tree), signed off in run S8 (`SIGNOFF PASS`). The top was built on F5's
+views (runs C6, TR5 and TF5 of
+[runs/murcia_lbs_route.rst](runs/murcia_lbs_route.rst), b765f33), and its ECO
+stage `8_3_eco` at 8a38d00 gave TF6, whose sign-off run is TS6 (8a38d00). The
+project's own checks ran on F5 and TF6 (`make checks`, at 8a38d00). Timing is on extracted parasitics with 5% OCV.
 The macro's figures rest on its typical view (scaled by 1.5 at SS), so they
 are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, S7, TS4 |
-| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix`, S7 |
-| Setup at SS (extracted) | 0 or better | `lbs_port` +14.3 ps (`tx_data_q[121]`); `murcia_lbs` +1.0 ps at the output `scan_out[15]`, +58.7 ps among its registers | S7, TS4 |
-| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +16.6 / +7.7 / +3.9 ps; `murcia_lbs` +10.6 / +9.5 / +5.1 ps | S7, TS4 |
-| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +22.0 / +12.8 / +4.7 ps, with the registers behind clock gates timed; `murcia_lbs` +10.6 / +9.5 / +5.1 ps | S7, TS4 |
-| Flat timing of the hierarchy | 0 or better | functional setup +12.74 ps at SS; hold -1.55 ps at FF in both modes at `u_regs.rb_rdata_q[30]`, a path from `u_port0` | `make check-flat_timing` on F4 and TF4 |
-| Hold buffers | under 8% of standard-cell area | 7.41% (`lbs_port`), 3.49% (`murcia_lbs`) | `make check-hold_buffers` on F4 and TF4 |
-| core_clk skew in a partition | 80 ps | 81.1 ps at SS (one register on a level-four tree buffer), 58.0 at TT, 45.3 at FF | `make check-clock_tree` on F4 |
-| core_clk skew across the hierarchy | 100 ps | 85.5 ps at SS, 59.2 at TT, 43.8 at FF | `make check-clock_tree` on F4 and TF4 |
-| Insertion delay in a partition | 350 ps | 309.8 ps at SS | `make check-clock_tree` on F4 |
-| Insertion delay from the root | 595 ps | 525.0 ps at SS | `make check-clock_tree` on F4 and TF4 |
-| Clock-pin slew at TT | 60 ps | 20.4 ps (`lbs_port`), 33.4 ps (`murcia_lbs`) | S7, TS4 |
-| Slew at every pin | Liberty and SDC limits (320 ps) | at most 287 ps (`lbs_port`, FF) and 288 ps (`murcia_lbs`, SS) | S7, TS4 |
-| SLVT share | at most 32% | 0.32% (`lbs_port`), 0.21% (`murcia_lbs`) | `make check-slvt_share` on F4 and TF4 |
+| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, S8, TS6 |
+| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix`, S8 |
+| Setup at SS (extracted) | 0 or better | `lbs_port` +14.6 ps (`tx_data_q[121]`); `murcia_lbs` +10.5 ps at the output `scan_out[9]`, +57.2 ps among its registers | S8, TS6 |
+| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +21.9 / +9.6 / +4.9 ps; `murcia_lbs` +12.2 / +11.1 / +5.0 ps | S8, TS6 |
+| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +22.3 / +12.4 / +4.9 ps, with the registers behind clock gates timed; `murcia_lbs` +11.0 / +11.1 / +5.0 ps | S8, TS6 |
+| Flat timing of the hierarchy (one joined SPEF) | 0 or better | functional setup +0.20 ps at SS; hold -2.08 ps at SS at `u_bank3.desc_rows[362]/SI` from the input `scan_in[69]`, and -0.52 / -0.98 ps at TT / FF in shift mode at `u_port2/tx_valid` D from `p2_tx_ready` | `make check-flat_timing` on F5 and TF6 |
+| Hold buffers | under 8% of standard-cell area | 7.45% (`lbs_port`), 2.80% (`murcia_lbs`) | `make check-hold_buffers` on F5 and TF6 |
+| core_clk skew in a partition | 80 ps | 49.2 ps at SS, 36.0 at TT, 28.7 at FF | `make check-clock_tree` on F5 |
+| core_clk skew across the hierarchy | 100 ps | 66.2 ps at SS, 43.1 at TT, 41.5 at FF | `make check-clock_tree` on F5 and TF6 |
+| Insertion delay in a partition | 350 ps | 310.2 ps at SS | `make check-clock_tree` on F5 |
+| Insertion delay from the root | 595 ps | 538.3 ps at SS | `make check-clock_tree` on F5 and TF6 |
+| Clock-pin slew at TT | 60 ps | 20.1 ps (`lbs_port`), 26.1 ps (`murcia_lbs`) | S8, TS6 |
+| Slew at every pin | Liberty and SDC limits (320 ps) | at most 286 ps (`lbs_port`, FF) and 297 ps (`murcia_lbs`, SS) | S8, TS6 |
+| SLVT share | at most 32% | 0.32% (`lbs_port`), 0.18% (`murcia_lbs`) | `make check-slvt_share` on F5 and TF6 |
 | Starting utilization of the partition | 54% | 54.02% (core 93.20 x 89.10 um) | `make check-floorplan_targets` |
 | Channels between partitions | at most 12 um | 6.012 um | `make check-floorplan_targets` |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | F4, TR4, S7, TS4 |
-| DRC and LVS | no class beyond a stock block's | clean at both levels | S7, TS4 |
-| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.72% and 0.81% in the partition, 1.59% and 1.74% at the top (vectorless) | `make check-ir_drop` on F4 and TF4 |
-| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.66% and 0.69% in the partition (S7); 4.29% and 2.62% at the top, where each macro draws its view's power plus 1.5 mW (TS4) | S7, TS4 |
-| Power at TT on the workload | | 39.71 mW a partition, 235.3 mW in all | S7, TS4 |
-| Cells | about 20,000 per partition, 15,000 of the top's own | 17,576 and 14,249 logic cells; 84,553 over all levels | S7, TS4 |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | S7, TS4 |
-| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 and 19; `murcia_lbs` 30 and 20 | S7, TS4 |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | F5, TF6, S8, TS6 |
+| DRC and LVS | no class beyond a stock block's | clean at both levels | S8, TS6 |
+| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.72% and 0.81% in the partition, 1.59% and 1.74% at the top (vectorless) | `make check-ir_drop` on F5 and TF6 |
+| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.66% and 0.69% in the partition (S8); 4.30% and 2.62% at the top, where each macro draws its view's power plus 1.5 mW (TS6) | S8, TS6 |
+| Power at TT on the workload | | 39.71 mW a partition, 235.4 mW in all | S8, TS6 |
+| Cells | about 20,000 per partition, 15,000 of the top's own | 17,576 and 14,249 logic cells; 84,553 over all levels | S8, TS6 |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | S8, TS6 |
+| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 and 19; `murcia_lbs` 30 and 20 | S8, TS6 |
 
 ## Status
 
-The partition is signed off: `signoff run` ends in `SIGNOFF PASS` on F4
-(S7). The top is not signed off: its run TS4 ends in OPEN, with every check
+The partition is signed off: `signoff run` ends in `SIGNOFF PASS` on F5
+(S8). The top is not signed off: its run TS6 ends in OPEN, with every check
 passing except IR drop, whose pending row is marked as the command's (see
 below). Every miss stands in [signoff/pending](signoff/pending) with its
 figure.
@@ -82,9 +82,16 @@ Closed:
 - Sign-off of the partition (S7): setup at the `tx_data_q` port paths (-2.6 ps
   in S5, +14.3 ps now, since the slew repair's clone split the `tx_ready`
   fan-out) and slew at FF (332 ps on one net in S5, 287 ps now).
-- Sign-off at the top: every check of TS4 but IR drop passes, the hold at the
+- Sign-off at the top: every check of TS6 but IR drop passes, the hold at the
   macro inputs and the slew misses of TS3 among them, and the shift
   constraints' `scan_clk_port` passes the SDC check.
+- core_clk skew in the partition: the last ECO stage moves registers that the
+  tree builder hung above the leaves onto a leaf net (one in F4), 49.2 ps at
+  SS against 81.1 ps before.
+- Flat timing reads one joined SPEF (`checks/merge_spef.py`, tested by
+  `make spef-test` in CI). Read as two SPEFs, nets driven from inside a
+  partition lost their top-level wire, and TS4's flat hold miss at
+  `u_regs.rb_rdata_q[30]` came from that.
 - The project's own checks, each seen to fail on its bad case
   (`make checks-selftest`): hold-buffer area and worst hold, SLVT share, clock
   skew and insertion per level and across the hierarchy, floorplan targets,
@@ -102,17 +109,22 @@ Open:
   Tried again with signoff 1.6d on TF4, with the same result. The pending row
   is marked as the command's, and the own check `ir_drop`, which takes 1.5 mW
   a macro, stands in and passes (1.59% and 1.74%).
-- core_clk skew of 81.1 ps at SS in the partition against 80 ps, from one
-  register (`u_reseq.u_cell_buffer.slot_state[4]`) that the tree builder hung
-  on a level-four buffer; without it the spread is about 59 ps. Moving it to a
-  leaf is a change to the tree stage, which sends both levels back through
-  routing.
-- Flat hold of -1.55 ps at FF (TNS -3.99 ps) at `u_regs.rb_rdata_q[30]`, from
-  `u_port0/rb_rdata_q[30]` through an inverter and the port buffer. The top,
-  timed through the partition's view, reads the path above +5.1 ps, and its
-  ECO keeps no extra hold margin on paths that start inside a partition.
-- The top's worst setup at SS is +1.0 ps, at the output `scan_out[15]`
-  from `u_port0`: met, with no margin.
+- Flat timing fails by small margins. Hold -2.08 ps at SS at
+  `u_bank3.desc_rows[362]/SI` from the input `scan_in[69]`: flat, the top's
+  port budgets count from the mean arrival of every register, the
+  partitions' included, about 10 ps ahead of the top's own mean, and the top
+  reads +12.2 ps there. Shift-mode hold -0.52 ps at TT and -0.98 ps at FF at
+  `u_port2/tx_valid` D from `p2_tx_ready`: in shift mode the partitions' port
+  registers are clocked 83 to 144 ps after the mean that the top's
+  `scan_clk_port` carries, since the views can't show the port-clock mux. The
+  top's ECO repairs against that lag, but the hold buffers it put on the MAC
+  inputs broke the partition's 40 ps on the top's side of them (flat setup
+  -27.65 ps at `tx_data_q` in TS5), and the stage `8_3_eco` took them out
+  again. The cure is a shift-mode view or constraint that carries the port
+  registers' real clock, with that hold met inside the partition.
+- The top's ECO-only margins (a late derate of 1.06 on the partitions' arcs,
+  `scan_clk_port` 82.8 ps later in shift mode) are figures from one flat run
+  (TF4), not derived by the flow.
 - The flow's routing stage repairs timing ahead of its incremental global
   route, so the nets it changes keep old guides. The ECO works round the
   resizer's stop on them (RSZ-0074); the routing stage itself is unchanged,
