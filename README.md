@@ -97,7 +97,9 @@ Closed:
   skew and insertion per level and across the hierarchy, floorplan targets,
   flat timing, SPEF annotation and IR drop, besides the four-state simulation
   (`make xcheck`) and the scan shift simulation (`make scan-shift`), which both
-  pass on F4 and the top placed on its views.
+  pass (the scan shift on the placed partition, which F5 keeps, and the top
+  placed on F5's views, C6, at ae525cb: 34,312 scan flops on chains). The
+  flat timing case was seen to fail again with the joined SPEF.
 - Coverage in CI at both levels, and mutants: the run `lend_turn` of the
   extra bench now catches the credit manager's lend order (mutant 90).
 
