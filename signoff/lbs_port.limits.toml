@@ -32,3 +32,7 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 8710

@@ -52,3 +52,7 @@ macro_mw.fakeregfile_128x64 = 1.5
 [[goal]]
 figure = "bench_egress_gbps"
 min = 126.7
+
+[[goal]]
+figure = "die_area_um2"
+max = 73900
