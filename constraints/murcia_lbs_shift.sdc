@@ -26,20 +26,52 @@ apply_environment
 # PARTITION PORT CLOCKS
 # The views keep each partition's port registers at its port_clk pin, where scan_clk_port is
 # created. In shift mode those registers are clocked from the partition's core_clk pin through its
-# port-clock mux, and the top's tree is balanced so that the partitions' registers meet its own. So
-# scan_clk_port takes the mean arrival at the top's registers as source latency: the least over the
-# loaded corners for hold and the largest for setup. Before the tree it is 0.
+# port-clock mux, so each port_clk pin takes as source latency the clock's arrival at the same
+# partition's core_clk pin plus the port registers' mean insertion from there, which the
+# partition's views give for each corner. With several corners loaded, the least sum is taken for
+# hold and the largest for setup. Before the tree it is 0.
 source /opt/signoff/sdc.tcl
 lassign [::clock_arrival::measure scan_clk] name pins means
-# Implementation margin, never set at sign-off or in the hand-off SDC: only the flow's ECO rounds
-# set flow_port_shift_lag_ps (flow/murcia_lbs.cfg.tcl), by which flat timing found the partitions'
-# port registers clocked after that mean in this mode, so that shift-mode hold into them is
-# repaired against their real clock.
-set port_shift_lag [expr {[info exists ::flow_port_shift_lag_ps] ? $::flow_port_shift_lag_ps : 0.0}]
 if {[dict size $means]} {
-    set means [lmap corner [dict keys $means] {mean_clock_arrival scan_clk $corner}]
-    set_clock_latency -source -min [expr {[tcl::mathfunc::min {*}$means] + $port_shift_lag}] [get_clocks scan_clk_port]
-    set_clock_latency -source -max [expr {[tcl::mathfunc::max {*}$means] + $port_shift_lag}] [get_clocks scan_clk_port]
+    # A flat netlist clocks the port registers through the mux itself, and scan_clk_port reaches none.
+    set port_views [lmap partition {u_port0 u_port1 u_port2 u_port3} {
+        expr {[get_property [get_cells $partition] is_hierarchical] ? [continue] : $partition}
+    }]
+}
+if {[dict size $means] && [llength $port_views]} {
+    set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/lbs_port_views"}]
+    set insertion_report $views/lbs_port_shift_clock.rpt
+    if {![file readable $insertion_report]} {
+        error "murcia_lbs shift constraints: no $insertion_report"
+    }
+    set in [open $insertion_report r]
+    set port_insertion {}
+    foreach line [split [string trim [read $in]] \n] {
+        if {![regexp {^port_clk shift (\S+) registers \S+ to \S+ ps, mean (\S+)$} $line -> corner mean]} {
+            error "murcia_lbs shift constraints: unparsed line in $insertion_report: $line"
+        }
+        dict set port_insertion $corner $mean
+    }
+    close $in
+
+    # Every arrival is read before the first latency is set, since setting one clears them.
+    set latencies {}
+    foreach partition $port_views {
+        set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $partition/core_clk] vertices] 0] rise]
+        if {![dict exists $arrivals scan_clk]} {
+            error "murcia_lbs shift constraints: scan_clk does not reach $partition/core_clk"
+        }
+        dict for {corner seconds} [dict get $arrivals scan_clk] {
+            if {![dict exists $port_insertion $corner]} {
+                error "murcia_lbs shift constraints: $insertion_report has no corner $corner"
+            }
+            dict lappend latencies $partition [expr {[sta::time_sta_ui $seconds] + [dict get $port_insertion $corner]}]
+        }
+    }
+    dict for {partition values} $latencies {
+        set_clock_latency -source -clock scan_clk_port -min [tcl::mathfunc::min {*}$values] [get_pins $partition/port_clk]
+        set_clock_latency -source -clock scan_clk_port -max [tcl::mathfunc::max {*}$values] [get_pins $partition/port_clk]
+    }
 }
 
 # PORTS

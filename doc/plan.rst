@@ -449,14 +449,24 @@ Inside the partition a second mux puts that pin on the port_clk tree, so every
 flop shifts on scan_clk. The partition's shift SDC creates ``scan_clk`` on its
 ``core_clk`` port. At the top, where the partitions' views show the port tree's
 root at their ``port_clk`` pins, the shift SDC creates a second clock with
-scan_clk's edges, ``scan_clk_port``, on those four pins. It carries the mean
-arrival at the top's registers as its source latency, because the port trees
-hang on the core_clk tree in this mode. That is an approximation: behind the
-partition's port-clock mux and its port tree, the port registers are clocked
-later than that mean in shift mode (82.8 ps at FF and 144 ps at SS in flat
-timing of the layout TF4). Flat timing of the hierarchy, which sees the real
-tree, is the judge of shift-mode hold into the port registers, and the top's
-ECO rounds add that lag to ``scan_clk_port`` so that they repair against it. Port and core clocks are asynchronous.
+scan_clk's edges, ``scan_clk_port``, on those four pins. Its source latency at
+each pin is the clock's arrival at the same partition's ``core_clk`` pin plus
+the port registers' mean insertion from that pin through the port-clock mux,
+which the partition's abstract stage measures at each corner and writes beside
+the views. The sign-off and hand-off SDCs carry the same latency.
+
+The port tree is longer than the core tree, so in shift mode the port
+registers trail the core registers that the top times the port pins from. In
+the partition F5 the lag behind the core registers' mean was 45, 63 and 96 ps
+at FF, TT and SS (50, 69 and 103 ps to the latest register). The top reads the
+port pins through the functional view, so the partition closes its port
+inputs' hold against a window that opens that much before the port registers'
+mean: 70 ps at FF, 90 ps at TT and 125 ps at SS. Each figure is the latest
+register's lag plus 10 ps for the top's mean ahead of the partitions' and 5 ps
+for hold read worse flat than alone, rounded up. The abstract stage stops when
+a partition's measured lag, with those 15 ps, exceeds its window. The flow
+loads SS and FF together and repairs against the FF window, since hold binds
+there; sign-off checks each corner against its own. Port and core clocks are asynchronous.
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
 period at most, with ``set_false_path -hold``, and no clock groups are used.
 
@@ -592,10 +602,11 @@ clock.
 
 Every register hangs on a leaf buffer. The tree builder can leave a register
 on a net one level above the leaves, beside the leaf buffers that net drives,
-where it is clocked a leaf buffer's delay ahead of the others; the partition's
-last ECO stage moves each such register onto the nearest leaf buffer's net on
-the same net, so that it keeps its clock and gating (one register in the
-layout F4, which alone took the skew at SS from 49 to 81 ps).
+where it is clocked a leaf buffer's delay ahead of the others. The partition's
+tree stage moves each such register onto the nearest leaf buffer's net on the
+same net before the tree's timing repair, so that it keeps its clock and gating
+(one register in the layout F4, which alone took the skew at SS from 49 to
+81 ps).
 
 The top's tree is built in this order:
 
@@ -622,6 +633,14 @@ arrival at the port registers, which the top can't see inside the view, so the
 view gives the port pins' arcs as if every port register were clocked at that
 mean, within half the port tree's skew.
 
+A budget at a top pin counts from the mean arrival at the top's own registers.
+That is the insertion delay that the chip's tree balances against at the
+``core_clk`` pin, and it is what the top's sign-off measures, since it sees the
+partitions only through their views. The partitions' registers are balanced
+to the same mean within the clock-tree budget, and in the layout TF4 their mean
+lay about 10 ps later. Flat timing of the hierarchy counts the top's port
+budgets from the same mean, the top's registers alone.
+
 Budgets
 -------
 
@@ -638,7 +657,9 @@ Timing         setup at SS (0.63 V, 100 C), hold at SS, TT and FF, both modes, 5
                typical view scaled by 1.5, and their figures are estimates
 Port interface 400 ps input and output delay of port_clk, BUFx4 driver, 4 fF load, at the
                top's pins. The partition closes its port paths against 440 ps, since
-               the top's port buffer (BUFx2, 30 ps at SS) and wire lie between
+               the top's port buffer (BUFx2, 30 ps at SS) and wire lie between, and
+               holds its port inputs 70, 90 and 125 ps (FF, TT, SS) before the port
+               registers' mean, for the shift-mode port clock
 Clock tree     core_clk skew 80 ps in a partition and 100 ps across the hierarchy,
                insertion 350 ps in a partition and 595 ps from the root
 Hold buffers   under 8% of standard-cell area at each level

@@ -115,6 +115,38 @@ if {$clocks eq "propagated"} {
     file rename -force $views/${lib_name}_clock.rpt.tmp $views/${lib_name}_clock.rpt
 }
 
+# SHIFT-MODE PORT REGISTERS
+# In shift mode the port-clock mux hands the core_clk pin's clock to the port tree. The top's shift
+# constraints clock the port_clk pin of this view at the mean written here, and the port inputs'
+# hold budget (shift_port_lag) must cover how far these registers trail the core registers.
+if {$clocks eq "propagated" && [info exists abstract(port_mux)]} {
+    set port_registers [all_registers -clock port_clk -clock_pins]
+    set core_times {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend core_times [clock_arrival $pin $view]
+        }
+    }
+    set core_mean [expr {[tcl::mathop::+ {*}$core_times] / [llength $core_times]}]
+
+    unset_disable_timing -from $abstract(port_mux_test) -to $abstract(port_mux_out) [get_cells $abstract(port_mux)]
+    set_case_analysis 1 [get_ports test_mode]
+    set times [lsort -real [lmap pin $port_registers {clock_arrival $pin $view}]]
+    set shift_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set lag [expr {[lindex $times end] - $core_mean}]
+    set out [open $views/${lib_name}_shift_clock.rpt.tmp w]
+    puts $out [format "port_clk shift %s registers %.1f to %.1f ps, mean %.1f" $view [lindex $times 0] \
+        [lindex $times end] $shift_mean]
+    close $out
+    puts [format "abstract: %s shift-mode port registers %.1f to %.1f ps (mean %.1f), %.1f ps after the core mean %.1f, budget %s ps" \
+        $view [lindex $times 0] [lindex $times end] $shift_mean $lag $core_mean $shift_port_lag]
+    if {$lag + $abstract(shift_lag_margin) > $shift_port_lag} {
+        error [format "the shift-mode port registers trail the core mean by %.1f ps at %s, which with %s ps of margin exceeds the port inputs' hold budget of %s ps" \
+            $lag $view $abstract(shift_lag_margin) $shift_port_lag]
+    }
+    file rename -force $views/${lib_name}_shift_clock.rpt.tmp $views/${lib_name}_shift_clock.rpt
+}
+
 # CLOCK TREE PATHS OF IDEAL CLOCKS
 # This OpenSTA writes an ideal clock's net delay as clock tree paths (1.6 ns on port_clk before the
 # tree) while its arcs count from the ideal edge. The top would subtract one from the other and see

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/lbs_port.cfg.tcl
 source flow/clock_taps.tcl
+source flow/clock_leaves.tcl
 set build $::env(BUILD_DIR)
 
 set cfg(corners) $cts(corners)
@@ -63,6 +64,7 @@ $mux_inst setPlacementStatus PLACED
 
 # The taps are chosen on legal places, since legalization moves tree buffers by up to 20 um.
 detailed_placement
+move_to_leaves $block $leaves(leaf_pattern) $leaves(leaf_output) $leaves(max_moves)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -127,12 +127,12 @@ LBS_PORT_ECO_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads 8 -no_init 
 
 cts-lbs_port:   $(LBS_PORT)/6_cts.odb
 route-lbs_port: $(LBS_PORT)/7_route.odb
-eco-lbs_port:   $(LBS_PORT)/8_3_eco.odb
+eco-lbs_port:   $(LBS_PORT)/8_2_eco.odb
 final-lbs_port: $(LBS_PORT)/6_final.gds
 
-$(LBS_PORT)/6_cts.sum: $(LBS_PORT)/5_place.odb flow/cts.tcl flow/clock_taps.tcl flow/eco.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) \
-                       lbs-port-always
-	$(call lbs_port_sum,cfg cts eco)
+$(LBS_PORT)/6_cts.sum: $(LBS_PORT)/5_place.odb flow/cts.tcl flow/clock_taps.tcl flow/clock_leaves.tcl flow/eco.tcl \
+                       $(LBS_PORT_FLOW) $(LBS_PORT_SDC) lbs-port-always
+	$(call lbs_port_sum,cfg cts eco leaves)
 
 $(LBS_PORT)/6_cts.odb: $(LBS_PORT)/6_cts.sum
 	$(call lbs_port_stage,6_cts,BUILD_DIR=$(LBS_PORT) $(LBS_PORT_ROUTE_OPENROAD) flow/cts.tcl && \
@@ -156,28 +156,18 @@ $(LBS_PORT)/8_eco.odb: $(LBS_PORT)/8_eco.sum
 	    $(call lbs_port_eco,shift,8_1_eco.odb,8_eco.odb,$(LBS_PORT_ECO_OPENROAD)))
 	@grep "^eco:" $(LBS_PORT_LOGS)/8_eco.log
 
-# A second functional round on the routed result. The first round's repair is timed on estimated
-# wires for the nets it changes, and the tx port paths came out up to 4 ps short once extracted.
+# A second round of both modes on the routed result. The first round's repair is timed on
+# estimated wires for the nets it changes, and the tx port paths came out up to 4 ps short once
+# extracted.
 $(LBS_PORT)/8_2_eco.sum: $(LBS_PORT)/8_eco.odb flow/eco.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) lbs-port-always
 	$(call lbs_port_sum,cfg eco)
 
 $(LBS_PORT)/8_2_eco.odb: $(LBS_PORT)/8_2_eco.sum
-	$(call lbs_port_stage,8_2_eco,$(call lbs_port_eco,func,8_eco.odb,8_2_eco.odb,$(LBS_PORT_ECO_OPENROAD)))
+	$(call lbs_port_stage,8_2_eco,$(call lbs_port_eco,func,8_eco.odb,8_2_1_eco.odb,$(LBS_PORT_ECO_OPENROAD)) && \
+	    $(call lbs_port_eco,shift,8_2_1_eco.odb,8_2_eco.odb,$(LBS_PORT_ECO_OPENROAD)))
 	@grep "^eco:" $(LBS_PORT_LOGS)/8_2_eco.log
 
-# Registers hung above the leaves move onto a leaf buffer's net (flow/eco_leaves.tcl), and a
-# functional and a shift-mode round repair the timing that the move changed.
-$(LBS_PORT)/8_3_eco.sum: $(LBS_PORT)/8_2_eco.odb flow/eco_leaves.tcl flow/eco.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) \
-                         lbs-port-always
-	$(call lbs_port_sum,cfg eco leaves)
-
-$(LBS_PORT)/8_3_eco.odb: $(LBS_PORT)/8_3_eco.sum
-	$(call lbs_port_stage,8_3_eco,BUILD_DIR=$(LBS_PORT) $(LBS_PORT_ECO_OPENROAD) flow/eco_leaves.tcl && \
-	    $(call lbs_port_eco,func,8_3_0_eco.odb,8_3_1_eco.odb,$(LBS_PORT_ECO_OPENROAD)) && \
-	    $(call lbs_port_eco,shift,8_3_1_eco.odb,8_3_eco.odb,$(LBS_PORT_ECO_OPENROAD)))
-	@grep "^leaves:\|^eco:" $(LBS_PORT_LOGS)/8_3_eco.log
-
-$(LBS_PORT)/6_final.sum: $(LBS_PORT)/8_3_eco.odb flow/finish.tcl flow/clock_taps.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) lbs-port-always
+$(LBS_PORT)/6_final.sum: $(LBS_PORT)/8_2_eco.odb flow/finish.tcl flow/clock_taps.tcl $(LBS_PORT_FLOW) $(LBS_PORT_SDC) lbs-port-always
 	$(call lbs_port_sum,cfg finish)
 
 $(LBS_PORT)/6_final.gds: $(LBS_PORT)/6_final.sum

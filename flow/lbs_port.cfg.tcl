@@ -107,12 +107,8 @@ set eco(route_attempts) 3
 # functional rounds repair slew and capacitance first, with 10% margin, as at the top.
 set eco(slew_margin)    10
 
-# Registers that the tree builder hung one level above the leaves move onto the nearest leaf
-# buffer's net on the routed database (flow/eco_leaves.tcl), and a functional and a shift-mode round
-# repair what that moved. In F4 one register sat there, 32 ps ahead of the earliest other register,
-# and it alone took the SS skew to 81.1 ps.
-set leaves(source)       8_2_eco.odb
-set leaves(target)       8_3_0_eco.odb
+# Registers that the tree builder hangs one level above the leaves move onto the nearest leaf
+# buffer's net before the tree's timing repair (flow/clock_leaves.tcl).
 set leaves(leaf_pattern) clkbuf_leaf_*
 set leaves(leaf_output)  Y
 set leaves(max_moves)    20
@@ -121,10 +117,17 @@ set leaves(max_moves)    20
 # The port clock stays ideal in the partition's timing views (see flow/abstract.tcl).
 set abstract(ideal_clocks) {port_clk}
 
+# The top's own registers' mean can sit up to 10 ps ahead of the partitions' core registers, and
+# flat timing reads hold inside the partition up to 5 ps worse than the partition alone.
+set abstract(port_mux)         u_port_clk_mux.u_mux
+set abstract(port_mux_test)    B1
+set abstract(port_mux_out)     Y
+set abstract(shift_lag_margin) 15
+
 # FINISH
 # Fill has no decap, whose M1 shapes could meet the routed wires. Each Vt has its own fill, since
 # the filler placer matches a gap to its neighbours' implant.
-set finish(source)      8_3_eco.odb
+set finish(source)      8_2_eco.odb
 set finish(corners)     {SS FF TT}
 set finish(fill_cells)  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

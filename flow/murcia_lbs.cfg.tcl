@@ -177,8 +177,7 @@ set route(hold_prefix)        hold
 set route(antenna_iterations) 3
 
 # ECO
-# Shift mode is repaired at FF alone. Its constraints give the partitions' port clocks the mean
-# arrival at the top's registers as source latency, one number that fits only one loaded corner.
+# Shift mode is repaired at FF alone, where its hold binds.
 set eco(corners)        {SS FF}
 set eco(shift_corners)  {FF}
 if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
@@ -187,21 +186,13 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
 set eco(setup_margin)   0
 set eco(hold_margin)    5
 
-# Flat timing of the whole hierarchy on TF4 (with one joined SPEF) found two kinds of boundary
-# path that the top, through the partition's views, reads better than they are:
-# - func SS setup at scan_out[15] and scan_out[57], launched in a partition: -4.38 ps flat against
-#   +1.0 ps at the top. The ECO rounds time the partitions' arcs with a late derate of 1.06 in
-#   place of 1.05, about 6 ps on those 630 ps arcs.
-# - shift hold at each partition's tx_valid register from pN_tx_ready: -2.73 ps flat. In shift
-#   mode the port registers are clocked through the partition's port-clock mux, 82.8 ps after the
-#   mean arrival at the top's registers at FF (144 ps at SS), where the views put them. The shift
-#   ECO, which repairs at FF alone, adds that lag to scan_clk_port.
-# Sign-off and the other stages never see either.
+# Flat timing of the whole hierarchy on TF4 (with one joined SPEF) read func SS setup at
+# scan_out[15] and scan_out[57], launched in a partition, at -4.38 ps against +1.0 ps at the top.
+# The ECO rounds time the partitions' arcs with a late derate of 1.06 in place of 1.05, about 6 ps
+# on those 630 ps arcs. Sign-off and the other stages never see it.
 set eco(block_late_derate)  1.06
-set eco(port_shift_lag_ps)  82.8
 if {[info exists ::env(ECO_MODE)]} {
     set ::flow_block_late_derate $eco(block_late_derate)
-    set ::flow_port_shift_lag_ps $eco(port_shift_lag_ps)
 }
 set eco(route_attempts) 3
 

@@ -71,15 +71,17 @@ estimate_parasitics -global_routing
 timing_line grt
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
-repair_design
+# The incremental route starts ahead of each repair, so that every net the repair changes is
+# routed again with the new cells.
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $route(setup_margin) -verbose
 repair_timing -hold -hold_margin $route(hold_margin) -verbose
-global_route -start_incremental
 detailed_placement
 utl::redirectStringBegin
 global_route -end_incremental -congestion_report_file $build/grt_congestion_timing.rpt -verbose

@@ -49,9 +49,41 @@ foreach copy $copies {
     }
 }
 
+# TOP PORT REFERENCE
+# A top port's budget counts from the mean arrival at the top's own registers, as in the top's
+# sign-off, where the partitions are views. The flat netlist shows the partitions' registers as
+# well, so the arrival measurement that the top's SDC sources leaves them out here.
+proc top_registers_only {} {
+    if {[info commands ::clock_arrival::every_latency] ne ""} {
+        rename ::clock_arrival::every_latency {}
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::every_latency
+    proc ::clock_arrival::latencies {{skip {}}} {
+        set found {}
+        dict for {clock pins} [every_latency $skip] {
+            dict for {pin corners} $pins {
+                if {![regexp {^u_port\d+/} [sta::get_full_name $pin]]} {
+                    dict set found $clock $pin $corners
+                }
+            }
+        }
+        return $found
+    }
+}
+rename ::source ::tcl_source
+proc ::source {args} {
+    set result [uplevel 1 [list ::tcl_source {*}$args]]
+    if {[file normalize [lindex $args end]] eq "/opt/signoff/sdc.tcl"} {
+        top_registers_only
+    }
+    return $result
+}
+
 # The top's set_load is timed wrongly until its SPEF is read again.
 set ::clock_tree_built 1
 read_sdc constraints/murcia_lbs_$mode.sdc
+rename ::source {}
+rename ::tcl_source ::source
 set_propagated_clock [all_clocks]
 read_spef $::env(CHECK_FLAT_SPEF)
 

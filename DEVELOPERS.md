@@ -38,16 +38,24 @@ stage. The top takes four up to placement and eight from its clock tree on.
 
 The scripted ECO (`8_eco`, `make eco-lbs_port` and `make eco-murcia_lbs`) runs
 on the routed database, functional mode first and then shift mode, one mode a
-session, and the finish stage of each level takes its result. A mode that
-needs no change leaves the routing as it is.
+session, and a second stage, `8_2_eco`, runs another round on its result (both
+modes at the partition, the functional mode at the top). The finish stage of
+each level takes the last result. A mode that needs no change leaves the
+routing as it is.
 
-At the partition a last stage, `8_3_eco`, moves every register that the tree
-builder hung on a net one level above the leaves onto the nearest leaf
-buffer's net (`flow/eco_leaves.tcl`), and runs a functional and a shift-mode
-round after it. At the top, the ECO rounds alone (`ECO_MODE` set) time the
-partitions' arcs with a late derate of 1.06 and put `scan_clk_port` 82.8 ps
-later in shift mode, the boundary gaps that flat timing showed; sign-off, the
-hand-off SDC and the other stages never see them (`flow/murcia_lbs.cfg.tcl`).
+The partition's tree stage moves every register that the tree builder hung on
+a net one level above the leaves onto the nearest leaf buffer's net
+(`flow/clock_leaves.tcl`) before its timing repair. At the top, a last stage,
+`8_3_eco`, takes out hold buffers that put a MAC input past the partition's
+40 ps on the top's side (`flow/eco_port_budget.tcl`), and the ECO rounds alone
+(`ECO_MODE` set) time the partitions' arcs with a late derate of 1.06, the
+boundary gap that flat timing showed; sign-off, the hand-off SDC and the other
+stages never see it (`flow/murcia_lbs.cfg.tcl`).
+
+In shift mode the top clocks each partition's `port_clk` pin at the arrival at
+its `core_clk` pin plus the port registers' insertion from there, which the
+abstract stage writes to `build/lbs_port_views/lbs_port_shift_clock.rpt` for
+each corner.
 
 ## Sign-off
 
