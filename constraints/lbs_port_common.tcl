@@ -26,7 +26,7 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 } else {
     set hold_role fast
 }
-set shift_port_lag [dict get {slow 125 typical 90 fast 70} $hold_role]
+set shift_port_lag [dict get {slow 135 typical 90 fast 70} $hold_role]
 
 # Fabric, flow-control and register-bus pins are registered on both sides of the boundary, so a
 # path that crosses it holds only a flop, a pin buffer and the wire between. Each side gets 40% of

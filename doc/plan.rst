@@ -457,16 +457,19 @@ the views. The sign-off and hand-off SDCs carry the same latency.
 
 The port tree is longer than the core tree, so in shift mode the port
 registers trail the core registers that the top times the port pins from. In
-the partition F5 the lag behind the core registers' mean was 45, 63 and 96 ps
-at FF, TT and SS (50, 69 and 103 ps to the latest register). The top reads the
-port pins through the functional view, so the partition closes its port
-inputs' hold against a window that opens that much before the port registers'
-mean: 70 ps at FF, 90 ps at TT and 125 ps at SS. Each figure is the latest
-register's lag plus 10 ps for the top's mean ahead of the partitions' and 5 ps
-for hold read worse flat than alone, rounded up. The abstract stage stops when
-a partition's measured lag, with those 15 ps, exceeds its window. The flow
+the partition F5 the port registers' mean lay 44, 65 and 104 ps after the core
+registers' mean at FF, TT and SS, and the earliest port register 7, 7 and
+11 ps before that mean. The top reads the port pins through the functional
+view, which puts every port register at the mean, so the partition's port
+inputs must hold from the core registers' mean to the port registers' mean
+plus that early spread, with 15 ps more: 10 ps for the top's registers ahead of
+the partitions' and 5 ps for hold read worse flat than alone. That is 66, 87
+and 130 ps. The partition closes its port inputs' hold against a window that
+opens 70, 90 and 135 ps before the port registers' mean (FF, TT, SS). The flow
 loads SS and FF together and repairs against the FF window, since hold binds
-there; sign-off checks each corner against its own. Port and core clocks are asynchronous.
+there and the slower corners' paths lengthen with it. The abstract stage
+measures both figures at each corner and stops when the window that the
+partition holds falls short of the one needed (F5 held 79, 104 and 153 ps). Port and core clocks are asynchronous.
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
 period at most, with ``set_false_path -hold``, and no clock groups are used.
 
@@ -658,7 +661,7 @@ Timing         setup at SS (0.63 V, 100 C), hold at SS, TT and FF, both modes, 5
 Port interface 400 ps input and output delay of port_clk, BUFx4 driver, 4 fF load, at the
                top's pins. The partition closes its port paths against 440 ps, since
                the top's port buffer (BUFx2, 30 ps at SS) and wire lie between, and
-               holds its port inputs 70, 90 and 125 ps (FF, TT, SS) before the port
+               holds its port inputs 70, 90 and 135 ps (FF, TT, SS) before the port
                registers' mean, for the shift-mode port clock
 Clock tree     core_clk skew 80 ps in a partition and 100 ps across the hierarchy,
                insertion 350 ps in a partition and 595 ps from the root
@@ -684,8 +687,8 @@ Verification
 
 The reference model, the two Murphi models and this plan come before the RTL.
 The self-checking top-level testbench is written from this plan and the
-interface notes by an author who does not write the RTL. Its runs are listed
-in the test plan below, and every serious review finding has a run.
+interface notes alone, never from the RTL. Its runs are listed in the test
+plan below, and every serious review finding has a run.
 
 ========================= ==================================================================
 Run                       What it shows
