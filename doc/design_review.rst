@@ -1,11 +1,12 @@
 Murcia-LBS design review
 ========================
 
-The plan was reviewed before design work by engineers who had only the
-requirements and the plan, and again later against the plan as it then stood.
-Each finding below has a failing case that was worked through the plan, the fix
-that the plan now carries, and the test or run that covers it. Bench runs are
-named as in Murcia-LBS design plan, Verification.
+The design plan was reviewed against the requirements before design work
+started, and the plan as it then stood was reviewed against them again later.
+The bench added findings of its own. Each finding below has a failing case that
+was worked through the plan, the fix that the plan now carries, and the test or
+run that covers it. Bench runs are named as in Murcia-LBS design plan,
+Verification.
 
 First review
 ------------

@@ -1,31 +1,44 @@
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both modes, for each level.
-HANDOFF         := $(BUILD)/handoff
+# GDS, LEF, Liberty for each corner, netlist, SPEF, the SDC of both modes at each corner and the
+# outline with its pins, for each level.
+HANDOFF          := $(BUILD)/handoff
 HANDOFF_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit
+HANDOFF_CORNERS  := SS TT FF
 
-.PHONY: handoff handoff-lbs_port handoff-murcia_lbs
+.PHONY: handoff handoff-lbs_port handoff-murcia_lbs handoff-check hold-account
 
 handoff: handoff-lbs_port handoff-murcia_lbs
+
+# The constraints resolve their port budgets, the macro's derate and, at the top, the shift mode's
+# scan_clk_port latency against the session, so each mode is written at each corner on the layout
+# with its parasitics (flow/handoff_sdc.tcl).
+handoff_sdc = for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	    $(1) SDC_MODE=$$mode SDC_CORNER=$$corner SDC_SOURCE=$(2)/6_final.odb SDC_SPEF=$(2)/6_final.spef \
+	        SDC_OUT=$(HANDOFF)/$(3)/$(3)_$${mode}_$$corner.sdc $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl \
+	        > $(2)/logs/handoff_$${mode}_$$corner.log 2>&1 || { tail -20 $(2)/logs/handoff_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+
+handoff_outline = OUTLINE_SOURCE=$(1)/6_final.odb OUTLINE_REPORT=$(HANDOFF)/$(2)/$(2)_outline.rpt \
+	$(HANDOFF_OPENROAD) flow/outline.tcl > $(1)/logs/handoff_outline.log 2>&1 || { tail -20 $(1)/logs/handoff_outline.log; exit 1; }
 
 # The partition's LEF and Liberty are the views the top is built with.
 handoff-lbs_port: $(LBS_PORT)/6_final.gds $(TOP_VIEWS)/lbs_port.lef
 	@mkdir -p $(HANDOFF)/lbs_port
+	rm -f $(HANDOFF)/lbs_port/*.sdc
 	cp $(LBS_PORT)/6_final.gds $(HANDOFF)/lbs_port/lbs_port.gds
 	cp $(LBS_PORT)/6_final.v $(HANDOFF)/lbs_port/lbs_port.v
 	cp $(LBS_PORT)/6_final.spef $(HANDOFF)/lbs_port/lbs_port.spef
 	cp $(TOP_VIEWS)/lbs_port.lef $(TOP_VIEWS)/lbs_port_SS.lib $(TOP_VIEWS)/lbs_port_TT.lib \
 	    $(TOP_VIEWS)/lbs_port_FF.lib $(HANDOFF)/lbs_port/
-	for mode in func shift; do \
-	    BUILD_DIR=$(LBS_PORT) SDC_MODE=$$mode SDC_SOURCE=$(LBS_PORT)/6_final.odb \
-	        SDC_OUT=$(HANDOFF)/lbs_port/lbs_port_$$mode.sdc $(HANDOFF_OPENROAD) flow/write_sdc.tcl \
-	        > $(LBS_PORT_LOGS)/handoff_$$mode.log 2>&1 || { tail -20 $(LBS_PORT_LOGS)/handoff_$$mode.log; exit 1; }; \
-	done
+	$(call handoff_sdc,BUILD_DIR=$(LBS_PORT),$(LBS_PORT),lbs_port)
+	$(call handoff_outline,$(LBS_PORT),lbs_port)
 	@ls $(HANDOFF)/lbs_port
 
 # The top's own LEF and Liberty, one session for each, as for the partition.
 handoff-murcia_lbs: $(TOP)/6_final.gds
 	@mkdir -p $(HANDOFF)/murcia_lbs
-	for view in lef SS TT FF; do \
+	rm -f $(HANDOFF)/murcia_lbs/*.sdc
+	for view in lef $(HANDOFF_CORNERS); do \
 	    $(TOP_ENV) ABSTRACT_SOURCE=$(TOP)/6_final.odb ABSTRACT_SPEF=$(TOP)/6_final.spef ABSTRACT_CLOCKS=propagated \
 	        ABSTRACT_VIEW=$$view ABSTRACT_OUT=$(HANDOFF)/murcia_lbs $(HANDOFF_OPENROAD) flow/abstract.tcl \
 	        > $(TOP_LOGS)/handoff_$$view.log 2>&1 || { tail -20 $(TOP_LOGS)/handoff_$$view.log; exit 1; }; \
@@ -33,12 +46,50 @@ handoff-murcia_lbs: $(TOP)/6_final.gds
 	cp $(TOP)/6_final.gds $(HANDOFF)/murcia_lbs/murcia_lbs.gds
 	cp $(TOP)/6_final.v $(HANDOFF)/murcia_lbs/murcia_lbs.v
 	cp $(TOP)/6_final.spef $(HANDOFF)/murcia_lbs/murcia_lbs.spef
-	for mode in func shift; do \
-	    $(TOP_ENV) SDC_MODE=$$mode SDC_SOURCE=$(TOP)/6_final.odb SDC_OUT=$(HANDOFF)/murcia_lbs/murcia_lbs_$$mode.sdc \
-	        $(HANDOFF_OPENROAD) flow/write_sdc.tcl > $(TOP_LOGS)/handoff_$$mode.log 2>&1 \
-	        || { tail -20 $(TOP_LOGS)/handoff_$$mode.log; exit 1; }; \
-	done
+	$(call handoff_sdc,$(TOP_ENV),$(TOP),murcia_lbs)
+	$(call handoff_outline,$(TOP),murcia_lbs)
 	@ls $(HANDOFF)/murcia_lbs
+
+# READ BACK
+# Each LEF in OpenROAD and each Liberty view in OpenROAD and in OpenSTA, as the top's flow and
+# sign-off read them. The check must then fail on its bad case, for every reason the case lists.
+HANDOFF_BAD := tests/cases/handoff_bad_lbs_port_SS.lib
+
+handoff-check:
+	@for tool in openroad sta; do \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_LEVELS="lbs_port murcia_lbs" $$tool -threads 2 -no_init -exit flow/handoff_check.tcl \
+	        > $(HANDOFF)/check_$$tool.log 2>&1 || { grep "^FAIL" $(HANDOFF)/check_$$tool.log; echo "handoff-check: $$tool failed"; exit 1; }; \
+	    grep "^read \|^PASS" $(HANDOFF)/check_$$tool.log; \
+	done
+	@for tool in openroad sta; do \
+	    if HANDOFF_DIR=$(HANDOFF) HANDOFF_LEVELS=lbs_port HANDOFF_CASE=lbs_port_SS.lib=$(HANDOFF_BAD) \
+	        $$tool -threads 2 -no_init -exit flow/handoff_check.tcl > $(HANDOFF)/check_bad_$$tool.log 2>&1; then \
+	        echo "handoff-check: the bad case passed in $$tool"; exit 1; fi; \
+	    sed -n 's|^/\* expect: \(.*\) \*/$$|\1|p' $(HANDOFF_BAD) | while read -r reason; do \
+	        grep -q "^FAIL .*$$reason" $(HANDOFF)/check_bad_$$tool.log \
+	            || { echo "handoff-check: the bad case did not fail on '$$reason' in $$tool"; exit 1; }; \
+	    done || exit 1; \
+	done
+	@echo "handoff-check: the bad case fails as expected"
+
+# HOLD-BUFFER ACCOUNT
+# Each level's finished database against the sign-off run of that database, which the script
+# checks by the database's checksum in the run's report.
+HOLD_PORT_RUN ?= $(BUILD)/signoff/lbs_port
+HOLD_TOP_RUN  ?= $(BUILD)/signoff/murcia_lbs
+HOLD_OUT      ?= $(HANDOFF)
+
+hold-account:
+	@mkdir -p $(HOLD_OUT)
+	@failed=""; \
+	HOLD_LEVEL=lbs_port HOLD_ODB=$(LBS_PORT)/6_final.odb HOLD_RUN=$(HOLD_PORT_RUN) \
+	    HOLD_REPORT=$(HOLD_OUT)/hold_account_lbs_port.rpt $(HANDOFF_OPENROAD) flow/hold_account.tcl \
+	    > $(HOLD_OUT)/hold_account_lbs_port.log 2>&1 || failed="$$failed lbs_port"; \
+	$(TOP_ENV) HOLD_LEVEL=murcia_lbs HOLD_ODB=$(TOP)/6_final.odb HOLD_RUN=$(HOLD_TOP_RUN) \
+	    HOLD_REPORT=$(HOLD_OUT)/hold_account_murcia_lbs.rpt $(HANDOFF_OPENROAD) flow/hold_account.tcl \
+	    > $(HOLD_OUT)/hold_account_murcia_lbs.log 2>&1 || failed="$$failed murcia_lbs"; \
+	grep -h "^hold-account: \|^PASS\|^FAIL\|rror" $(HOLD_OUT)/hold_account_lbs_port.log $(HOLD_OUT)/hold_account_murcia_lbs.log; \
+	if [ -n "$$failed" ]; then echo "hold-account: failed:$$failed"; exit 1; fi
 
 # ROUTED LAYOUT PICTURES
 # Committed in runs/ with the run records.

@@ -8,7 +8,7 @@ out=${BUILD:-build}/spef_test
 mkdir -p "$out"
 fail() { echo "FAIL spef-test: $1"; exit 1; }
 
-python3 checks/merge_spef.py tests/spef/top.spef tests/spef/part.spef "$out/flat.spef" u_part > "$out/good.log" 2>&1 \
+python3 checks/merge_spef.py tests/cases/spef_top.spef tests/cases/spef_part.spef "$out/flat.spef" u_part > "$out/good.log" 2>&1 \
   || fail "the join failed on good input: $(tail -1 "$out/good.log")"
 python3 - "$out/flat.spef" <<'PY' || exit 1
 import re, sys
@@ -33,8 +33,8 @@ if "u_part/inner" not in nets:
 print("spef-test: the joined nets run from driver to loads")
 PY
 # A partition SPEF cut off inside a net.
-head -n 30 tests/spef/part.spef > "$out/cut.spef"
-if python3 checks/merge_spef.py tests/spef/top.spef "$out/cut.spef" "$out/bad.spef" u_part > "$out/bad.log" 2>&1; then
+head -n 30 tests/cases/spef_part.spef > "$out/cut.spef"
+if python3 checks/merge_spef.py tests/cases/spef_top.spef "$out/cut.spef" "$out/bad.spef" u_part > "$out/bad.log" 2>&1; then
   fail "the join passed a partition SPEF cut off inside a net"
 fi
 grep -q "has no \*END" "$out/bad.log" || fail "the cut SPEF failed for another reason: $(tail -1 "$out/bad.log")"

@@ -1,0 +1,571 @@
+Murcia-LBS integration notes
+============================
+
+Murcia-LBS reaches the chip as one hard block, ``murcia_lbs``. Inside it the
+hardened partition ``lbs_port`` is placed four times in a row along the north
+edge (``u_port0`` to ``u_port3``, all R0), and the bank strip with its eight
+macros runs along the south edge. The MACs connect on the north edge, straight
+above their partitions, and the chip's clock, register master and test
+controller on the south edge. Function, pins and registers are in
+Murcia-LBS interface and Murcia-LBS design plan.
+
+Every figure in these notes is from the partition's layout F5 and the top's
+layout TF6, from their sign-off runs S8 and TS6, or from the project's own
+checks and scripts run on F5 and TF6, and each one names its run. They hold
+for these layouts only and are replaced by a later run's figures when the
+layouts change.
+
+Outlines
+--------
+
+============ ======================= =========== ============================= =====
+Level        Die (um)                Area (um2)  Core (um)                     Run
+============ ======================= =========== ============================= =====
+lbs_port     95.364 x 91.26          8,702.9     93.204 x 89.10                F5
+murcia_lbs   407.754 x 181.17        73,872.8    405.594 x 177.93              TF6
+============ ======================= =========== ============================= =====
+
+In TF6 the partitions stand at x = 4.128, 105.504, 206.88 and 308.256 um with
+their south edges at y = 82.35 um, 101.376 um apart with channels of 6.012 um.
+The LEF of each level is an abstract of class BLOCK whose occupied layers are
+blocked whole. Signal pins are M5 shapes of 0.024 by 0.240 um at the die's
+edge. Pin positions below are the centres of the pins along the edge, from
+the die's west edge, and a bus runs from bit 0 in the west to its last bit in
+the east.
+
+Pins of lbs_port
+~~~~~~~~~~~~~~~~
+
+The MAC side is the north edge. The port pins lie in the partition's port
+order, the rx group in the west half and the tx group in the east half, with
+``port_clk`` and ``port_rst_n`` between them (F5, ``make handoff``, outline
+report).
+
+====================== ====== ===== ================= ======
+North edge             Dir    Pins  x (um)            Pitch
+====================== ====== ===== ================= ======
+``rx_valid``           in     1     1.980
+``rx_data[0:127]``     in     128   2.316 to 41.916   0.312
+``rx_side[0:11]``      in     12    42.204 to 45.660  0.314
+``rx_ready``           out    1     45.948
+``port_clk``           in     1     47.532
+``port_rst_n``         in     1     47.820
+``tx_valid``           out    1     49.404
+``tx_data[0:127]``     out    128   49.692 to 89.292  0.312
+``tx_side[0:11]``      out    12    89.628 to 93.036  0.310
+``tx_ready``           in     1     93.372
+====================== ====== ===== ================= ======
+
+The south edge faces the strip. ``fab_tx`` leaves in the west and ``fab_rx``
+arrives in the east, under the assembler and the resequencer.
+
+====================== ====== ===== ================= ======
+South edge             Dir    Pins  x (um)            Pitch
+====================== ====== ===== ================= ======
+``fab_tx_valid``       out    1     1.980
+``fab_tx_data[0:127]`` out    128   2.220 to 31.980   0.234
+``fab_tx_hdr[0:15]``   out    16    32.220 to 35.724  0.234
+``rb_valid``           in     1     36.924
+``rb_we``              in     1     37.164
+``rb_addr[0:1]``       in     2     37.356 to 37.596  0.240
+``rb_rdata[0:31]``     out    32    37.836 to 45.084  0.234
+``fab_beat[0:1]``      in     2     45.324 to 45.564  0.240
+``fab_room[0:3]``      in     4     45.804 to 46.524  0.240
+``crd_in[0:3]``        in     4     46.764 to 47.436  0.224
+``crd_out_valid``      out    1     47.676
+``crd_out_src[0:1]``   out    2     47.916 to 48.156  0.240
+``core_clk``           in     1     48.396
+``core_rst_n``         in     1     48.636
+``want_out[0:3]``      out    4     48.876 to 49.548  0.224
+``want_in[0:3]``       in     4     49.788 to 50.508  0.240
+``test_mode``          in     1     50.748
+``scan_en``            in     1     50.940
+``scan_in[0:15]``      in     16    51.180 to 54.732  0.237
+``scan_out[0:15]``     out    16    54.924 to 58.476  0.237
+``fab_rx_valid``       in     1     59.628
+``fab_rx_data[0:127]`` in     128   59.868 to 89.628  0.234
+``fab_rx_hdr[0:15]``   in     16    89.868 to 93.372  0.234
+====================== ====== ===== ================= ======
+
+No pin lies on the east or west edge. The supply pins are the partition's M6
+straps, 17 for each net, 0.288 um wide and 93.204 um long, every 5.4 um from
+y = 1.977 um (VDD) and y = 1.593 um (VSS). The top reaches them with its M7
+straps.
+
+Pins of murcia_lbs
+~~~~~~~~~~~~~~~~~~
+
+The four port interfaces lie on the north edge in port order, each straight
+above its partition's pins, 4.128 um east of the partition's own positions.
+Port 0 is listed, and port p lies 101.376 um x p further east (TF6).
+
+====================== ====== ===== ================= ======
+North edge, port 0     Dir    Pins  x (um)            Pitch
+====================== ====== ===== ================= ======
+``p0_rx_valid``        in     1     6.108
+``p0_rx_data[0:127]``  in     128   6.444 to 46.044   0.312
+``p0_rx_side[0:11]``   in     12    46.332 to 49.788  0.314
+``p0_rx_ready``        out    1     50.076
+``port_clk0``          in     1     51.660
+``port_rst_n0``        in     1     51.948
+``p0_tx_valid``        out    1     53.532
+``p0_tx_data[0:127]``  out    128   53.820 to 93.420  0.312
+``p0_tx_side[0:11]``   out    12    93.756 to 97.164  0.310
+``p0_tx_ready``        in     1     97.500
+====================== ====== ===== ================= ======
+
+Port 1 starts at 107.484 um, port 2 at 208.860 um and port 3 at 310.236 um,
+and ``p3_tx_ready`` is the last pin, at 401.628 um. The south edge carries the
+core clock, the register port and the test pins in one group at the middle of
+the die, all at a pitch of 0.288 um.
+
+====================== ====== ===== ==================
+South edge             Dir    Pins  x (um)
+====================== ====== ===== ==================
+``core_clk``           in     1     170.028
+``core_rst_n``         in     1     170.316
+``reg_req``            in     1     170.604
+``reg_we``             in     1     170.892
+``reg_addr[0:11]``     in     12    171.180 to 174.348
+``reg_wdata[0:31]``    in     32    174.636 to 183.564
+``reg_ack``            out    1     183.852
+``reg_rdata[0:31]``    out    32    184.140 to 193.068
+``scan_clk``           in     1     193.356
+``test_mode``          in     1     193.644
+``scan_en``            in     1     193.932
+``scan_in[0:75]``      in     76    194.220 to 215.820
+``scan_out[0:75]``     out    76    216.108 to 237.708
+====================== ====== ===== ==================
+
+The chip feeds the top on its M9 straps, eight for each net, 1.92 um wide and
+177.948 um long, every 50 um from x = 14.600 um (VDD) and x = 11.080 um (VSS).
+The M7 straps end in pin squares of 0.032 um at the north and south edges,
+302 for each net on each edge. The IR-drop figures assume no feed at them.
+
+Clocks at the pins
+------------------
+
+=============== ============== ============ ======================================================
+Clock           Pin            SDC period   Driven by
+=============== ============== ============ ======================================================
+``core_clk``    south edge     941 ps       the chip's clock tree, in functional mode
+``port_clk0-3`` north edge     999.9 ps     the MAC of each port, 1.0 GHz +/- 100 ppm
+``scan_clk``    south edge     10 ns        the chip's test controller, in shift mode only
+=============== ============== ============ ======================================================
+
+Port and core clocks are asynchronous, and no clock of the block needs a phase
+relation to another.
+
+core_clk
+~~~~~~~~
+
+The chip's tree balances against the insertion delay from the top's
+``core_clk`` pin to the registers behind it. Across the hierarchy, the
+partitions' registers included, it is as follows, with a BUFx4 driving the pin
+as the SDC assumes (``make check-clock_tree`` on F5 and TF6).
+
+====== ================== ================= ================= ===============
+Corner All 26,228 flops   Mean              Top's own 5,272   Mean
+====== ================== ================= ================= ===============
+SS     472.1 to 538.3 ps  494.1 ps          475.8 to 538.3 ps 504.6 ps
+TT     342.5 to 385.6 ps  360.7 ps          342.5 to 383.6 ps 362.0 ps
+FF     266.5 to 308.0 ps  286.8 ps          266.5 to 302.4 ps 281.0 ps
+====== ================== ================= ================= ===============
+
+The skew across the hierarchy is 66.2 ps at SS, 43.1 ps at TT and 41.5 ps at
+FF against 100 ps. The top's timing views keep ``core_clk`` propagated, so a
+chip-level timer sees this delay through them. Measured in each view's own
+session, with a sharp edge at the pin, the top's registers have a mean of
+499.5 ps at SS, 359.0 ps at TT and 279.1 ps at FF (``murcia_lbs_*_clock.rpt``
+of the hand-off, TF6).
+
+Inside the top, each partition's ``core_clk`` pin is reached at 243.4 to
+248.2 ps at SS, 183.4 to 187.5 ps at TT and 151.1 to 155.0 ps at FF (TF6's
+finish report). The partition's own registers follow its pin by 261.0 to
+310.2 ps at SS (mean 278.6), 180.5 to 216.5 ps at TT (mean 193.9) and 136.0 to
+164.7 ps at FF (mean 147.3), with a BUFx4 at the pin (F5). Its views give the
+means as 242.7, 173.5 and 134.6 ps with a sharp edge, and the top's tree is
+balanced against those (``lbs_port_clock.rpt``, F5).
+
+port_clk0 to port_clk3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each MAC supplies its port's clock at 1.0 GHz +/- 100 ppm and its reset. The
+port budget of the plan holds at the top's pins: 400 ps of input and output
+delay at most and 0 ps at least, counted from the port clock's edge at the
+mean port register (the SDC's reference pin), with a BUFx4 driving every
+input and 4 fF on every output. The MAC's side of each path thus has 400 ps of
+the 999.9 ps period for its clock-to-output and wire at our inputs, and must
+capture our outputs within 400 ps before the next edge. It can't change an
+input before that edge at our registers, and must not need hold time after it
+at its own.
+
+The edge that these budgets count from reaches the port registers through the
+top's wire (7.1 ps at SS, 4.5 ps at TT and 3.4 ps at FF, TF6's finish report)
+and the partition's port tree (335.0 to 360.2 ps at SS, mean 345.8; 227.3 to
+249.1 ps at TT, mean 233.9; 165.7 to 188.2 ps at FF, mean 172.4, F5). A MAC
+that launches on its own copy of the clock must balance that copy against
+about 353 ps at SS, 238 ps at TT and 176 ps at FF from our pin, or count the
+difference inside its 400 ps.
+
+The partition closes its port paths against 440 ps, the other 40 ps being the
+top's port buffer and wire. In TF6 the top's ECO stage ``8_3_eco`` took out
+the 66 hold buffers that had put MAC inputs past those 40 ps at SS. The stage
+does not measure the inputs again afterwards, and flat timing of F5 and TF6
+meets setup at SS with +0.20 ps to spare. The MAC holds its port clock low in
+shift mode and holds ``port_rst_nP`` low while the clock starts or stops.
+
+scan_clk and shift mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode the root mux ``u_clk_mux`` puts ``scan_clk`` on the core_clk
+tree. The top's registers then see it at 486.6 to 549.0 ps at SS (mean 515.3),
+349.2 to 390.3 ps at TT (mean 368.7) and 271.0 to 306.9 ps at FF (mean 285.5),
+10.7, 6.7 and 4.5 ps later than core_clk (TS6). The partitions' ``core_clk`` pins
+carry it in, and inside each partition the port-clock mux
+``u_port_clk_mux.u_mux`` drives the port tree from that pin, so every flop
+shifts on ``scan_clk``. In the partition's sign-off run the port registers are
+then clocked 367.4 to 392.6 ps after its ``core_clk`` pin at SS (mean 378.2),
+99.6 ps after the mean of its core registers, 62.8 ps after it at TT and
+42.7 ps after it at FF (S8).
+
+Both muxes are plain AO22 cells with a static select, so ``test_mode`` changes
+only while ``core_clk``, ``scan_clk`` and the four port clocks are low. The
+test controller holds ``scan_clk`` low outside shift mode, and the chip holds
+``core_clk`` low while the chains shift.
+
+.. note::
+
+   **Shift-mode port-register clock, to be revised.** The top's shift
+   constraints and the partition's views place each partition's port
+   registers at the top registers' mean arrival, as the clock
+   ``scan_clk_port`` on the partitions' ``port_clk`` pins (515.3 ps at SS,
+   368.7 ps at TT and 285.5 ps at FF in TS6), because the views show the port
+   tree's root at that pin and not the port-clock mux. Read flat on F5 and
+   TF6 as the own check reads the hierarchy, the 329 port registers of each
+   copy that sit behind no clock gate are clocked at 591.1 to 610.5 ps at SS,
+   82.6 to 87.5 ps after ``scan_clk_port`` by each copy's mean, 60.9 to
+   65.1 ps after it at TT and 50.8 to 54.7 ps after it at FF. The 1,692
+   ingress FIFO entries behind the port clock gates are not in these
+   figures, and in S8 they come about 5 ps after the other port registers
+   at SS. The top's ECO
+   rounds repair against a lag of 82.8 ps, a figure of TF4, and sign-off
+   never sees the lag. Shift-mode hold into the port registers is therefore
+   judged only by flat timing, which reads -0.52 ps at TT and -0.98 ps at FF
+   at ``u_port2/tx_valid`` from ``p2_tx_ready``. This paragraph changes once a
+   shift-mode view or constraint carries the port registers' real clock.
+
+Routing and power
+-----------------
+
+The partition routes its signals on M2 to M6 and the top on M2 to M7. M8 and
+M9 carry power only. One M7 track in three is kept free over the whole top for
+the other planes' striping buses: the top holds a routing obstruction 0.030 um
+wide on every third M7 track, on the track grid's first track at x = 0.016 um
+and every 0.192 um after it, over the full height of the die (2,124 tracks,
+TF6). The chip may route on those tracks across the block.
+
+The top's grid, as the outline report reads it from TF6:
+
+====== =============== ============ ================================ ===============================
+Layer  Direction       Width (um)   Straps for each net              Pitch
+====== =============== ============ ================================ ===============================
+M9     vertical        1.92         8, VDD from x = 14.600 um,       50 um
+                                    VSS from x = 11.080 um
+M8     horizontal      1.92         28, VSS from y = 6.160 um,       a pair every 6.24 um
+                                    VDD from y = 9.280 um
+M7     vertical        0.032        302, VSS from x = 1.232 um,      a pair every 1.344 um, to the
+                                    VDD from x = 1.296 um            die's north and south edges
+M6     horizontal      0.288        9                                10.8 um
+M5     vertical        0.12         99 (VDD), 103 (VSS)              5.4 um
+====== =============== ============ ================================ ===============================
+
+Each M7 strap is one free M7 track wide, VSS on the first free track of a group
+of three and VDD on the second. The M7 straps cross the partitions' M6 pins
+and carry their current down from M8.
+
+The IR-drop figures assume the chip's bumps feed the top at 32 points on each
+net, four along each M9 strap at y = 24.395, 68.882, 113.368 and 157.856 um,
+each a square as wide as the strap (``signoff/murcia_lbs_sources.toml``). The
+analysis ties each point to the grid through 1 ohm, which holds about 6 mV of
+the top's drop. A sparser feed raises the top's figure. The partition is fed
+at its 17 M6 pin shapes on each net.
+
+The plan allows 3% of the supply per rail over both levels, 1% in the
+partition and 2% at the top, with each macro drawing 1.5 mW. The own check
+``ir_drop`` holds to that at TT (0.70 V), with a vectorless power for the
+standard cells. The top's figure is measured down to the partitions' M6 pins,
+and the stacked figure adds the partition's own drop to it.
+
+==================================== ====== ================= ================= ======================
+Part                                 Limit  VDD               VSS               Run
+==================================== ====== ================= ================= ======================
+``lbs_port``, own check              1%     0.72% (5.05 mV)   0.81% (5.69 mV)   ``ir_drop`` on F5
+``murcia_lbs`` to the partitions     2%     1.59% (11.10 mV)  1.74% (12.20 mV)  ``ir_drop`` on TF6
+both levels stacked                  3%     2.31% (16.15 mV)  2.56% (17.89 mV)  ``ir_drop`` on F5, TF6
+``lbs_port``, sign-off               1%     0.66%             0.69%             S8
+``murcia_lbs``, sign-off             2%     4.30% (30.1 mV)   2.62% (18.4 mV)   TS6
+==================================== ====== ================= ================= ======================
+
+The own check draws 28.38 mW in a partition and 143.07 mW in the whole top at
+TT (vectorless, F5 and TF6). The sign-off command adds the locked 1.5 mW to
+each macro's own view power instead of taking 1.5 mW as the whole, so TS6 reads
+4.30% at ``u_bank2.u_ram_low.u_macro`` on a workload power of 235.4 mW, and
+its IR item stays open. Its figures are not the plan's case.
+
+Resets
+------
+
+Both resets are asynchronous and active low at the pins and are synchronized
+inside, after which they are synchronous, since the ASAP7 scan flops have no
+reset pin. Their inputs are bounded to one core period inside the block and
+have no hold check (the SDC's ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 44
+
+   * - Reset
+     - Synchronized
+     - Minimum low
+     - Alone it
+   * - ``core_rst_n``
+     - by two flops in the top (``u_rst``), then two more stages to every
+       core_clk flop
+     - 8 cycles of port_clk
+     - clears the slot counter, banks, crossbars, register block, assemblers,
+       resequencers, credits and counters, holds ``rx_ready`` and ``reg_ack``
+       low, and leaves the FIFOs, the egress buffer's full slots and the tx
+       side alone
+   * - ``port_rst_nP``
+     - in partition P's port domain and, separately, in its core domain
+     - 8 cycles of port_clk
+     - clears both FIFOs of port P, its egress buffer and its rx and tx
+       registers, holds ``rx_ready`` and ``tx_valid`` low, and lets the other
+       ports run on
+
+The rules for the chip:
+
+- Hold each reset low for at least 8 cycles of ``port_clk`` while the clocks
+  run. The lengths cover the synchronizers and, for a port reset, the overlap
+  that both sides of each FIFO need to clear it.
+- Keep ``port_rst_nP`` low whenever ``port_clkP`` starts or stops, and keep
+  ``core_clk`` running whenever any reset is released.
+- Use either reset alone or all of them together. The bench covers each reset
+  alone mid-traffic and all of them together at their minimum length
+  (``test=resets``, ``test=hold`` and ``test=reset_all``).
+- After shift mode the registers hold the shifted pattern, so functional
+  operation starts again with both resets.
+
+Register port
+-------------
+
+The register port is the four-phase handshake of Murcia-LBS interface,
+Register port, on the south edge and asynchronous to every clock of the block.
+The master sets ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises
+``reg_req`` and holds all four until it sees ``reg_ack`` high. The block takes
+``reg_req`` through two core_clk flops, captures the other inputs only after
+that, and raises ``reg_ack`` from a core_clk register at most 16 core cycles
+after the synchronized request. ``reg_rdata`` is valid before ``reg_ack``
+rises and stays stable while it is high. The master then lowers ``reg_req``,
+the block lowers ``reg_ack``, and the next access starts only after the master
+sees ``reg_ack`` low.
+
+For the chip this means that the inputs need no timing relation to any clock
+of the block, only the order above, since every input is bounded to one core
+period (941 ps) from the pin inside the block. The master must synchronize
+``reg_ack`` before it reads ``reg_rdata``, whose paths to the pins are bounded
+in the same way. A core reset abandons an access, and a request still high
+after it is served again.
+
+Scan
+----
+
+============ ========= ============================================ ============== ===================
+Level        Chains    Lengths                                      Flops on       Clock in function
+                                                                    chains
+============ ========= ============================================ ============== ===================
+lbs_port     16        0 and 1: 674, 2: 673, 3 to 15: 403           7,260          0 to 2 ``port_clk``,
+                                                                                   3 to 15 ``core_clk``
+murcia_lbs   76        16p to 16p + 15: partition p's chains,       34,312         ``core_clk``, and
+                       64 to 74: 440, 75: 432                                      the partitions' own
+============ ========= ============================================ ============== ===================
+
+The lengths are the scan stage's (F5 keeps the partition's placement, and TF6
+is built on C6's). Every chain has at most 700 flops and lies in one level and
+one clock domain. Each SDFHx1 stage inverts, so a chain of even length comes
+out uninverted. The shift test ``make scan-shift`` passes on every chain of
+both levels. The top's chains come out on ``scan_in`` and ``scan_out`` 0 to 75
+of the south edge, bits 16p to 16p + 15 for partition p and 64 to 75 for the
+top's own flops.
+
+Shift mode is ``test_mode`` 1 and ``scan_en`` 1 with ``scan_clk`` at 100 MHz.
+Only that state and the functional state (both 0) are timed, so the test
+controller raises ``test_mode`` first, with every clock low, and ``scan_en``
+after it, and on the way out lowers ``scan_en`` first and ``test_mode`` last.
+A capture cycle with ``test_mode`` 1 and ``scan_en`` 0 is in neither SDC and is
+not timed. In shift mode every scan pin is timed against ``scan_clk`` with
+400 ps of input and output delay at the top's pins, counted from the top
+registers' mean.
+
+Hold buffers
+------------
+
+Hold buffers are the instances that carry the flow's hold prefix ``hold``
+(``route(hold_prefix)``). ``make hold-account`` counts them in each level's
+finished database, follows each one through the buffers after it to the pins
+that are not buffers, and sorts it by those loads: macro inputs first, then
+scan inputs (SI pins), then boundary inputs when the chain starts at an input
+port, and other paths. It then reads the worst hold of each mode and corner
+from the sign-off run of that database, whose report must name the database's
+checksum among its inputs. The account of F5 with S8 and of TF6 with TS6:
+
+============ ======= ======= ========================== ======= =========== ============ ==========
+Level        Run     Buffers Area                       Macro   Scan inputs Boundary     Other
+                                                        inputs              inputs
+============ ======= ======= ========================== ======= =========== ============ ==========
+lbs_port     F5, S8  4,690   341.9 of 4,586.6 um2,      0       2,874       1,473        343
+                             7.45% (limit under 8%)             (209.5 um2) (107.4 um2)  (25.0 um2)
+murcia_lbs   TF6,    1,446   105.4 of 3,763.8 um2,      50      1,218       0            178
+             TS6             2.80% (limit under 8%)     (3.6    (88.8 um2)               (13.0 um2)
+                                                        um2)
+============ ======= ======= ========================== ======= =========== ============ ==========
+
+Of the partition's 1,473 boundary buffers, 1,090 are on the MAC inputs
+(``rx_data`` 993, ``rx_side`` 90, ``rx_valid`` 4, ``tx_ready`` 3), inside the
+440 ps that the partition closes against, and 383 on the fabric, flow-control
+and register-bus inputs. The partition puts no hold buffer on a macro input.
+At the top none is left on a boundary input since ``8_3_eco``, and the 50 on
+macro inputs are the bank macros' write inputs.
+
+Worst hold slack by mode and corner, from the runs' timing reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 42 42
+
+   * - Mode
+     - Corner
+     - ``lbs_port`` (S8)
+     - ``murcia_lbs`` (TS6)
+   * - func
+     - SS
+     - +21.9 ps at ``u_assembler.tag[10].tag_value[2]/SI``
+     - +12.2 ps at ``u_bank3.desc_rows[362]/SI``
+   * - func
+     - TT
+     - +9.6 ps at ``fab_rx_data_reg[2]/D``
+     - +11.1 ps at ``u_bank1.desc_rows[165]/SI``
+   * - func
+     - FF
+     - +4.9 ps at ``u_ingress.entry[8].word[62]/SI``
+     - +5.0 ps at ``u_bank0.u_ram_low.u_macro/wdata_in[22]``
+   * - shift
+     - SS
+     - +22.3 ps at ``tx_data_q[74]/D``
+     - +11.0 ps at ``u_bank3.desc_rows[362]/SI``
+   * - shift
+     - TT
+     - +12.4 ps at ``u_reseq.u_cell_buffer.g_row[8].row_data[7]/SI``
+     - +11.1 ps at ``u_bank1.desc_rows[165]/SI``
+   * - shift
+     - FF
+     - +4.9 ps at ``u_ingress.entry[8].word[62]/SI``
+     - +5.0 ps at ``u_bank0.u_ram_low.u_macro/wdata_in[22]``
+
+Hand-off files
+--------------
+
+``make handoff`` writes these into ``build/handoff/LEVEL``. Built from copies
+of F5 and TF6, it took 5 minutes at four threads.
+
+=============================== ============================================= ============ ===========================================
+File                            What it is                                    Corner, mode Read in this project by
+=============================== ============================================= ============ ===========================================
+``lbs_port.gds``                layout of F5, macros as empty cells           all          the top's finish stage (KLayout merge),
+                                                                                           TS6
+``lbs_port.lef``                abstract of F5, occupied layers blocked       all          every OpenROAD stage of the top, TS6,
+                                                                                           ``make handoff-check``
+``lbs_port_SS.lib`` and         timing model of F5 on its SPEF, core_clk      SS, TT, FF   Yosys (SS, the top's synthesis), every
+``_TT``, ``_FF``                propagated, port_clk ideal                    both modes   OpenROAD stage of the top, TS6 (OpenSTA),
+                                                                                           the own checks, ``make handoff-check``
+``lbs_port.v``                  netlist of F5                                 all          the own checks' flat sessions (OpenSTA)
+``lbs_port.spef``               parasitics of F5 from the finish stage        one          the views' sessions, the own checks
+                                                                                           (flat, timing, annotation, IR drop)
+``lbs_port_func_SS.sdc`` and    constraints as read on F5 with its SPEF,      each corner, nothing: the flow and sign-off read
+the other five                  clocks propagated, budgets resolved           each mode    ``constraints/``
+``lbs_port_outline.rpt``        die, pins by edge, supply pins and straps     all          nothing (source of the tables above)
+``murcia_lbs.gds``              layout of TF6 with the partitions merged      all          TS6
+``murcia_lbs.lef``              abstract of TF6                               all          ``make handoff-check``
+``murcia_lbs_SS.lib`` and       timing model of TF6 on its SPEF, core_clk     SS, TT, FF   ``make handoff-check``
+``_TT``, ``_FF``                propagated, port clocks ideal                 both modes
+``murcia_lbs_*_clock.rpt``      the top's register latency in each view's     SS, TT, FF   nothing
+                                session
+``murcia_lbs.v``                netlist of TF6                                all          the own checks' flat sessions
+``murcia_lbs.spef``             parasitics of TF6 from the finish stage       one          the views' sessions, the own checks
+``murcia_lbs_func_SS.sdc`` and  constraints as read on TF6 with its SPEF      each corner, nothing
+the other five                                                                each mode
+``murcia_lbs_outline.rpt``      as for the partition                          all          nothing
+=============================== ============================================= ============ ===========================================
+
+The folder ``sdc`` beside the top's views holds the constraints that the views
+were made from (the functional SDC without ``set_driving_cell``) and each
+view's constraints as read. It is not part of the hand-off.
+
+Each SDC is written for one corner because the constraints resolve figures
+against the session that reads them: the macro's late derate is 1.5 at SS and
+1.1 at TT and FF, the port budgets count from the register nearest the mean
+arrival at that corner, and the top's shift mode gives ``scan_clk_port`` the
+top registers' mean as source latency (510.5 ps at SS, 367.2 ps at TT and
+285.8 ps at FF on TF6). Written once in the flow's single-corner session
+without parasitics, that latency came out as 367.0 ps for every corner, and
+each reference pin was picked without wires. Sign-off extracts its own
+parasitics at each corner, so its figures differ by a few ps (515.3 ps at SS
+in TS6).
+
+``make handoff-check`` reads each LEF in OpenROAD and each Liberty view in
+OpenROAD and in OpenSTA, fails on any warning or error of the readers, and
+compares every view's pins with the LEF's pins and directions and with the
+other corners'. On the hand-off of F5 and TF6 it passes in both tools: 671 pins
+in each view of ``lbs_port`` and 1,382 in each view of ``murcia_lbs``, supply
+pins included, with no message from the readers. It then fails, as it must, on
+the bad case ``tests/cases/handoff_bad_lbs_port_SS.lib`` (a view cut down to two
+pins, one with an unknown direction), for the reasons the case lists.
+
+Limits of the views
+-------------------
+
+- The register-file macro has only a typical timing view. At SS its delays are
+  the typical ones scaled by 1.5, and at TT and FF widened by 10% either way,
+  so every figure that rests on a macro path (setup at SS, the macro inputs'
+  hold, the macro power) is an estimate.
+- The port clocks are ideal in both levels' views. The arcs of the port pins
+  count from the mean arrival at the port registers, within half the port
+  tree's skew, and the port tree's own insertion is not in the views.
+- In shift mode the views can't show the port-clock mux, so the port
+  registers' shift clock is the approximation described under scan_clk and
+  shift mode.
+- The Liberty area is the cells' area (5,697.5 um2 for ``lbs_port`` and
+  28,775.9 um2 for ``murcia_lbs``), not the outline. The LEF gives the
+  outline.
+- The views are written with a sharp edge at every input, without the BUFx4
+  of the SDCs, and the register latencies beside them are measured that way.
+- The top's ECO rounds alone time the partitions' arcs with a late derate of
+  1.06 and put ``scan_clk_port`` 82.8 ps later in shift mode. Sign-off and the
+  hand-off SDCs never see these margins.
+- The hand-off SPEF is the finish stage's one extraction, while sign-off
+  extracts its own at each corner.
+
+Building the hand-off
+---------------------
+
+``make handoff`` takes the finished databases in ``build/``, and it must run
+there. Each stage's ``.sum`` records its inputs by their paths under the build
+folder, so with ``BUILD`` pointed at another folder every sum differs and make
+sends the partition from its floorplan and the top from synthesis round again.
+To build from a copy, we make ``build`` a link to the copy in a second
+checkout of the same commit. ``make handoff-check`` then reads the result, and
+``make hold-account`` takes the sign-off runs as ``HOLD_PORT_RUN`` and
+``HOLD_TOP_RUN`` (by default ``build/signoff/lbs_port`` and
+``build/signoff/murcia_lbs``, where ``make signoff`` writes them).

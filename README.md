@@ -7,8 +7,10 @@ destination and spreads them over four middle banks in the top
 (`murcia_lbs`), which deliver to the destination partition, where every
 source's cells are put back in order. The specification is
 [doc/plan.rst](doc/plan.rst), the pins and registers are in
-[doc/interface.rst](doc/interface.rst), and the review table is
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the review table is
+[doc/design_review.rst](doc/design_review.rst), and what the chip needs at
+each level's boundary is in
+[Murcia-LBS integration notes](doc/integration.rst).
 
 <img src="runs/murcia_lbs_route.png" width="420" alt="routed murcia_lbs">
 
@@ -35,7 +37,7 @@ are estimates.
 | Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +21.9 / +9.6 / +4.9 ps; `murcia_lbs` +12.2 / +11.1 / +5.0 ps | S8, TS6 |
 | Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +22.3 / +12.4 / +4.9 ps, with the registers behind clock gates timed; `murcia_lbs` +11.0 / +11.1 / +5.0 ps | S8, TS6 |
 | Flat timing of the hierarchy (one joined SPEF) | 0 or better | functional setup +0.20 ps at SS; hold -2.08 ps at SS at `u_bank3.desc_rows[362]/SI` from the input `scan_in[69]`, and -0.52 / -0.98 ps at TT / FF in shift mode at `u_port2/tx_valid` D from `p2_tx_ready` | `make check-flat_timing` on F5 and TF6 |
-| Hold buffers | under 8% of standard-cell area | 7.45% (`lbs_port`), 2.80% (`murcia_lbs`) | `make check-hold_buffers` on F5 and TF6 |
+| Hold buffers | under 8% of standard-cell area | 7.45% (`lbs_port`, 4,690 buffers, none on a macro input), 2.80% (`murcia_lbs`, 1,446 buffers, none on a boundary input) | `make check-hold_buffers` on F5 and TF6, `make hold-account` on F5 with S8 and TF6 with TS6 |
 | core_clk skew in a partition | 80 ps | 49.2 ps at SS, 36.0 at TT, 28.7 at FF | `make check-clock_tree` on F5 |
 | core_clk skew across the hierarchy | 100 ps | 66.2 ps at SS, 43.1 at TT, 41.5 at FF | `make check-clock_tree` on F5 and TF6 |
 | Insertion delay in a partition | 350 ps | 310.2 ps at SS | `make check-clock_tree` on F5 |
@@ -77,8 +79,10 @@ Closed:
   partition's insertion delay at TT), global route with no overflow, detailed
   route with no router violation, the routed ECO in both modes with slew
   repair first and a second functional round, fill, netlist, SPEF and GDS,
-  and hand-off views (`make handoff`), each of the partition's timing views
-  written in a session with one corner.
+  and hand-off views (`make handoff`), each timing view and each mode's SDC
+  written in a session with one corner. `make handoff-check` reads every LEF
+  and Liberty view back in OpenROAD and OpenSTA and passes on the hand-off of
+  F5 and TF6, and it fails on its bad case.
 - Sign-off of the partition (S7): setup at the `tx_data_q` port paths (-2.6 ps
   in S5, +14.3 ps now, since the slew repair's clone split the `tx_ready`
   fan-out) and slew at FF (332 ps on one net in S5, 287 ps now).
@@ -178,4 +182,4 @@ the build folder and run single stages.
 | `checks/` | the project's own sign-off checks |
 | `designs/`, `signoff/` | the sign-off configuration of each level and the locked limits |
 | `runs/` | the table of runs, run records, layout pictures and recorded sign-off figures |
-| `doc/` | specification, interface notes and review table |
+| `doc/` | specification, interface notes, review table and integration notes |
