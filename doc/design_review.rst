@@ -215,3 +215,65 @@ Findings of the bench
        drains. Queues use at most 4 of their 8 places. This replaces R2's
        limit of 7, and R2's overflow case holds with the lower limit.
      - ``test=mix``, bank assertion at 4 cells, room pipeline model
+
+Findings of the layout
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Shift mode at the top. The views show each partition's port tree from
+       its ``port_clk`` pin, but in shift mode the port registers are clocked
+       from the ``core_clk`` pin through the port-clock mux, 44 to 104 ps
+       (FF to SS) after the core registers. The top's shift SDC clocked them
+       at the top registers' mean, so sign-off read hold into them up to
+       about 100 ps too kindly, and flat timing failed at ``u_port2/tx_valid``
+       from ``p2_tx_ready`` (-0.98 ps at FF on TF6).
+     - serious
+     - ``scan_clk_port`` takes, at each partition, the arrival at its
+       ``core_clk`` pin plus the port registers' shift-mode insertion that the
+       abstract stage writes for each corner, in the flow, at sign-off and in
+       the hand-off SDC. The partition holds its port inputs 70, 90 and 135 ps
+       before the port registers' mean, and the abstract stage stops when that
+       window falls short of the measured lag.
+     - abstract stage check, top sign-off shift mode, ``make check-flat_timing``
+   * - L2
+     - Flat timing counted the top's port budgets from the mean of every
+       register, the partitions' included, about 10 ps later than the top's
+       own mean that the top's sign-off uses. It read -2.08 ps of hold at SS at
+       ``u_bank3.desc_rows[362]/SI`` from ``scan_in[69]``, where the top
+       reads +13.1 ps.
+     - minor
+     - A top port's budget counts from the mean at the top's own registers,
+       in the plan, the top's SDC and the flat check alike.
+     - ``make check-flat_timing``
+   * - L3
+     - The top's ECO rounds timed the partitions' arcs with a late derate of
+       1.06 and shifted ``scan_clk_port`` by 82.8 ps, two constants taken from
+       one flat run (TF4) that sign-off never sees.
+     - minor
+     - The shift is replaced by the real port clock of L1. The derate stays
+       until the view's boundary error is removed or derived in the flow.
+     - open
+   * - L4
+     - The top's grid under the sign-off command's charge (each macro's
+       Liberty power plus 1.5 mW) dropped 4.30% on VDD at
+       ``u_bank2.u_ram_low.u_macro`` against the top's 2%.
+     - serious
+     - open
+     - open
+   * - L5
+     - The routing stage repaired timing ahead of its incremental global
+       route, so the nets it changed kept their old guides, and later ECO
+       rounds stopped on RSZ-0074 at such nets.
+     - minor
+     - The incremental global route starts before each repair and ends after
+       the legalization that follows it.
+     - routing stage of the next full run of each level
