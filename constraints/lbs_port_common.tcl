@@ -12,22 +12,6 @@ set port_hold     0
 # partition's port paths are closed against 40 ps more.
 set top_port_path 40
 
-# SHIFT-MODE PORT CLOCK
-# In shift mode the port registers are clocked from the core_clk pin through the port-clock mux,
-# later than the core registers that the top times the port pins from, and the top reads these
-# pins through the functional view. So the port inputs hold this long before the port registers'
-# mean, at each corner. The flow loads SS and FF together and takes the fast figure, because hold
-# binds at FF and the slow corner's paths lengthen with it.
-if {[info exists ::env(SIGNOFF_ROLE)]} {
-    set hold_role $::env(SIGNOFF_ROLE)
-} elseif {[info exists ::env(SIGNOFF_CORNER)]} {
-    set hold_role [expr {[regexp {^(SS|WC)} $::env(SIGNOFF_CORNER)] ? "slow"
-                         : [regexp {^(FF|BC)} $::env(SIGNOFF_CORNER)] ? "fast" : "typical"}]
-} else {
-    set hold_role fast
-}
-set shift_port_lag [dict get {slow 135 typical 90 fast 70} $hold_role]
-
 # Fabric, flow-control and register-bus pins are registered on both sides of the boundary, so a
 # path that crosses it holds only a flop, a pin buffer and the wire between. Each side gets 40% of
 # the core period and the rest is left to the top's channel.

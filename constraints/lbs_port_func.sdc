@@ -23,7 +23,7 @@ set port_side [at_mean_arrival port_clk]
 set core_side [at_mean_arrival core_clk]
 
 set_input_delay  {*}$port_side -max [expr {$port_budget + $top_port_path}] $port_inputs
-set_input_delay  {*}$port_side -min [expr {$port_hold - $shift_port_lag}] $port_inputs
+set_input_delay  {*}$port_side -min $port_hold   $port_inputs
 set_output_delay {*}$port_side -max [expr {$port_budget + $top_port_path}] $port_outputs
 set_output_delay {*}$port_side -min $port_hold   $port_outputs
 

@@ -240,10 +240,9 @@ Findings of the layout
      - ``scan_clk_port`` takes, at each partition, the arrival at its
        ``core_clk`` pin plus the port registers' shift-mode insertion that the
        abstract stage writes for each corner, in the flow, at sign-off and in
-       the hand-off SDC. The partition holds its port inputs 70, 90 and 135 ps
-       before the port registers' mean, and the abstract stage stops when that
-       window falls short of the measured lag.
-     - abstract stage check, top sign-off shift mode, ``make check-flat_timing``
+       the hand-off SDC. In shift mode the partition holds its port inputs
+       25 ps before its registers' mean, the gap that flat timing showed.
+     - top sign-off shift mode, ``make check-flat_timing``
    * - L2
      - Flat timing counted the top's port budgets from the mean of every
        register, the partitions' included, about 10 ps later than the top's

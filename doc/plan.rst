@@ -456,20 +456,14 @@ which the partition's abstract stage measures at each corner and writes beside
 the views. The sign-off and hand-off SDCs carry the same latency.
 
 The port tree is longer than the core tree, so in shift mode the port
-registers trail the core registers that the top times the port pins from. In
-the partition F5 the port registers' mean lay 44, 65 and 104 ps after the core
-registers' mean at FF, TT and SS, and the earliest port register 7, 7 and
-11 ps before that mean. The top reads the port pins through the functional
-view, which puts every port register at the mean, so the partition's port
-inputs must hold from the core registers' mean to the port registers' mean
-plus that early spread, with 15 ps more: 10 ps for the top's registers ahead of
-the partitions' and 5 ps for hold read worse flat than alone. That is 66, 87
-and 130 ps. The partition closes its port inputs' hold against a window that
-opens 70, 90 and 135 ps before the port registers' mean (FF, TT, SS). The flow
-loads SS and FF together and repairs against the FF window, since hold binds
-there and the slower corners' paths lengthen with it. The abstract stage
-measures both figures at each corner and stops when the window that the
-partition holds falls short of the one needed (F5 held 79, 104 and 153 ps). Port and core clocks are asynchronous.
+registers trail the core registers. In the partition F5 the port registers'
+mean lay 44, 65 and 104 ps after the core registers' mean at FF, TT and SS.
+The partition's shift SDC counts its port pins from the mean of its own
+registers, port registers included, while the top counts them from the top's
+registers' mean, which leads it. Flat timing of F5 in TF6 read hold into
+``tx_valid`` from ``tx_ready`` (a register that takes D in shift mode) 20 ps
+worse at FF than the partition alone, so the partition's shift SDC holds the
+port inputs 25 ps before its mean. Port and core clocks are asynchronous.
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
 period at most, with ``set_false_path -hold``, and no clock groups are used.
 

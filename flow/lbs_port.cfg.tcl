@@ -116,13 +116,9 @@ set leaves(max_moves)    20
 # VIEWS
 # The port clock stays ideal in the partition's timing views (see flow/abstract.tcl).
 set abstract(ideal_clocks) {port_clk}
-
-# The top's own registers' mean can sit up to 10 ps ahead of the partitions' core registers, and
-# flat timing reads hold inside the partition up to 5 ps worse than the partition alone.
-set abstract(port_mux)         u_port_clk_mux.u_mux
-set abstract(port_mux_test)    B1
-set abstract(port_mux_out)     Y
-set abstract(shift_lag_margin) 15
+set abstract(port_mux)      u_port_clk_mux.u_mux
+set abstract(port_mux_test) B1
+set abstract(port_mux_out)  Y
 
 # FINISH
 # Fill has no decap, whose M1 shapes could meet the routed wires. Each Vt has its own fill, since

@@ -52,7 +52,9 @@ foreach copy $copies {
 # TOP PORT REFERENCE
 # A top port's budget counts from the mean arrival at the top's own registers, as in the top's
 # sign-off, where the partitions are views. The flat netlist shows the partitions' registers as
-# well, so the arrival measurement that the top's SDC sources leaves them out here.
+# well, so the arrival measurement that the top's SDC sources leaves them out here. A clock with
+# no register in the top, a port clock, keeps the partitions' registers, which its view puts at
+# the partition's pin.
 proc top_registers_only {} {
     if {[info commands ::clock_arrival::every_latency] ne ""} {
         rename ::clock_arrival::every_latency {}
@@ -61,11 +63,13 @@ proc top_registers_only {} {
     proc ::clock_arrival::latencies {{skip {}}} {
         set found {}
         dict for {clock pins} [every_latency $skip] {
+            set own {}
             dict for {pin corners} $pins {
                 if {![regexp {^u_port\d+/} [sta::get_full_name $pin]]} {
-                    dict set found $clock $pin $corners
+                    dict set own $pin $corners
                 }
             }
+            dict set found $clock [expr {[dict size $own] ? $own : $pins}]
         }
         return $found
     }
