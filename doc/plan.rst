@@ -655,8 +655,7 @@ Timing         setup at SS (0.63 V, 100 C), hold at SS, TT and FF, both modes, 5
 Port interface 400 ps input and output delay of port_clk, BUFx4 driver, 4 fF load, at the
                top's pins. The partition closes its port paths against 440 ps, since
                the top's port buffer (BUFx2, 30 ps at SS) and wire lie between, and
-               holds its port inputs 70, 90 and 135 ps (FF, TT, SS) before the port
-               registers' mean, for the shift-mode port clock
+               in shift mode holds its port inputs 25 ps before its registers' mean
 Clock tree     core_clk skew 80 ps in a partition and 100 ps across the hierarchy,
                insertion 350 ps in a partition and 595 ps from the root
 Hold buffers   under 8% of standard-cell area at each level
