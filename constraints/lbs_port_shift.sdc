@@ -23,9 +23,10 @@ set scan_side [at_mean_arrival scan_clk]
 # The top times the port pins from its own registers' mean, which in this mode lies ahead of the
 # mean here, since the port registers trail behind the port-clock mux and the top's registers lead
 # the partitions'. Flat timing of F5 in TF6 read hold into tx_valid from tx_ready 20 ps worse than
-# this partition does alone at FF (-8.97 against +11.1 ps), so the port inputs hold 25 ps before
-# the mean here.
-set shift_input_lead 25
+# this partition does alone at FF (-8.97 against +11.1 ps), and the scan flops' D inputs, which
+# the timer checks in this mode too, by as much. The port inputs hold 20 ps before the mean here,
+# and the flow's hold margin of 5 ps comes on top.
+set shift_input_lead 20
 
 set_input_delay  {*}$scan_side -max $port_budget $port_inputs
 set_input_delay  {*}$scan_side -min [expr {$port_hold - $shift_input_lead}] $port_inputs

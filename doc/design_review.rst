@@ -241,7 +241,7 @@ Findings of the layout
        ``core_clk`` pin plus the port registers' shift-mode insertion that the
        abstract stage writes for each corner, in the flow, at sign-off and in
        the hand-off SDC. In shift mode the partition holds its port inputs
-       25 ps before its registers' mean, the gap that flat timing showed.
+       20 ps before its registers' mean, the gap that flat timing showed.
      - top sign-off shift mode, ``make check-flat_timing``
    * - L2
      - Flat timing counted the top's port budgets from the mean of every

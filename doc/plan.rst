@@ -462,8 +462,12 @@ The partition's shift SDC counts its port pins from the mean of its own
 registers, port registers included, while the top counts them from the top's
 registers' mean, which leads it. Flat timing of F5 in TF6 read hold into
 ``tx_valid`` from ``tx_ready`` (a register that takes D in shift mode) 20 ps
-worse at FF than the partition alone, so the partition's shift SDC holds the
-port inputs 25 ps before its mean. Port and core clocks are asynchronous.
+worse at FF than the partition alone, and the scan flops' D inputs, which the
+timer checks in shift mode too, by as much. The partition's shift SDC holds
+the port inputs 20 ps before its mean, with the flow's 5 ps of hold margin on
+top.
+
+Port and core clocks are asynchronous.
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
 period at most, with ``set_false_path -hold``, and no clock groups are used.
 
@@ -655,7 +659,7 @@ Timing         setup at SS (0.63 V, 100 C), hold at SS, TT and FF, both modes, 5
 Port interface 400 ps input and output delay of port_clk, BUFx4 driver, 4 fF load, at the
                top's pins. The partition closes its port paths against 440 ps, since
                the top's port buffer (BUFx2, 30 ps at SS) and wire lie between, and
-               in shift mode holds its port inputs 25 ps before its registers' mean
+               in shift mode holds its port inputs 20 ps before its registers' mean
 Clock tree     core_clk skew 80 ps in a partition and 100 ps across the hierarchy,
                insertion 350 ps in a partition and 595 ps from the root
 Hold buffers   under 8% of standard-cell area at each level
