@@ -76,10 +76,34 @@ proc apply_environment {} {
     set_timing_derate -late 1.05 -net_delay
     set_timing_derate -early $macro_early -cell_delay [get_lib_cells */fakeregfile_128x64]
     set_timing_derate -late $macro_late -cell_delay [get_lib_cells */fakeregfile_128x64]
-    # Implementation margin, never set at sign-off or in the hand-off SDC: only the flow's ECO
-    # rounds set flow_block_late_derate (flow/murcia_lbs.cfg.tcl), to time the partitions' own arcs
-    # longer, since flat timing reads paths out of the partitions a few ps worse than the views do.
-    if {[info exists ::flow_block_late_derate]} {
-        set_timing_derate -late $::flow_block_late_derate -cell_delay [get_lib_cells */lbs_port]
+    global block_early
+    set partition [get_lib_cells -quiet */lbs_port]
+    if {[llength $partition]} {
+        set_timing_derate -early $block_early -cell_delay $partition
     }
+}
+
+# PARTITION OUTPUT ARCS
+# The partition's views hold one arc per output, taken from its late paths. Once the tree is
+# built, the early side shortens them by the smallest early-to-late ratio over the outputs, which
+# the partition's abstract stage writes beside each view: the session's corner's at sign-off, the
+# least of all three where the flow loads several.
+set block_early 0.95
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/lbs_port_views"}]
+    set corners [expr {[info exists ::env(SIGNOFF_CORNER)] ? [list $::env(SIGNOFF_CORNER)] : {SS TT FF}}]
+    set ratios {}
+    foreach corner $corners {
+        set report $views/lbs_port_${corner}_early.rpt
+        if {![file readable $report]} {
+            error "murcia_lbs constraints: no $report"
+        }
+        set in [open $report r]
+        if {![regexp {^lbs_port_\S+ early (\S+)$} [string trim [read $in]] -> ratio]} {
+            error "murcia_lbs constraints: unparsed $report"
+        }
+        close $in
+        lappend ratios $ratio
+    }
+    set block_early [expr {0.95 * [tcl::mathfunc::min {*}$ratios]}]
 }

@@ -258,9 +258,12 @@ Findings of the layout
        1.06 and shifted ``scan_clk_port`` by 82.8 ps, two constants taken from
        one flat run (TF4) that sign-off never sees.
      - minor
-     - The shift is replaced by the real port clock of L1. The derate stays
-       until the view's boundary error is removed or derived in the flow.
-     - open
+     - The shift is replaced by the real port clock of L1. The derate is
+       replaced by the causes it stood for: the views' check arcs are measured
+       again with the derates, and the early side of the output arcs takes the
+       early-to-late ratio that the abstract stage measures. A sharp edge at
+       the partition's pins is left, about 3.5 ps at SS on paths out of it.
+     - ``make check-flat_timing``, top sign-off
    * - L4
      - The top's grid under the sign-off command's charge (each macro's
        Liberty power plus 1.5 mW) dropped 4.30% on VDD at

@@ -629,7 +629,19 @@ The top's tree is built in this order:
   comes nearest 30 ps ahead of the registers' mean at FF.
 
 The partition's timing views keep ``core_clk`` propagated, so the top sees its
-insertion delay, and ``port_clk`` ideal. The port budget counts from the mean
+insertion delay, and ``port_clk`` ideal. ``write_timing_model`` sets the
+derates aside, and the top's cell derates reach no check arc, so the abstract
+stage measures every setup and hold value of the partition's inputs again with
+the 5% derates in place and writes those into the view (on F5 the plain values
+read hold into the partition 8.6 ps too kindly at FF and setup 17 ps at SS). The
+view keeps one arc per output, from the late paths, so the top's early derate
+on the partition's arcs is 0.95 times the smallest early-to-late ratio over the
+outputs, which the abstract stage writes beside each view (0.92 to 0.93 on F5,
+about 10 ps of hold at FF out of the partition). These two replace the late
+derate of 1.06 that the top's ECO rounds alone once applied. The views still
+see a sharp edge at every pin, where the top's clock driver and the 53 um net
+to the partition's root buffer give a real one, which leaves paths out of the
+partition about 3.5 ps better at SS than flat timing reads them. The port budget counts from the mean
 arrival at the port registers, which the top can't see inside the view, so the
 view gives the port pins' arcs as if every port register were clocked at that
 mean, within half the port tree's skew.

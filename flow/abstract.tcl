@@ -89,6 +89,80 @@ set lib_path $views/$lib_name.lib
 write_timing_model -library_name $lib_name -cell_name $design $lib_path.tmp
 write_sdc $sdc_dir/${lib_name}_as_read.sdc
 
+# CHECK MARGINS WITH DERATES
+# write_timing_model sets the derates aside, and the top's cell derates don't reach check arcs, so
+# each setup and hold value is measured again with the derates in place: the worst of
+# data - clock + check (setup) or clock - data + check (hold) over the paths from the pin. Without
+# derates this gives write_timing_model's own values.
+proc check_margins {port} {
+    set found {}
+    set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+    foreach rf {rise fall} {
+        foreach side {max min} {
+            set start [sta::vertex_worst_arrival_path_rf $vertex $rf $side]
+            if {$start eq "NULL"} {
+                continue
+            }
+            set at_pin [$start arrival]
+            foreach end [find_timing_paths -path_delay $side -${rf}_from $port -group_path_count 50 \
+                             -endpoint_path_count 1 -sort_by_slack] {
+                if {[$end is_unconstrained] || [$end target_clk] eq "NULL"} {
+                    continue
+                }
+                set data [expr {[$end data_arrival_time] - $at_pin}]
+                set clock [$end target_clk_delay]
+                set value [sta::time_sta_ui [expr {$side eq "max" ? $data - $clock + [$end margin]
+                                                                 : $clock - $data + [$end margin]}]]
+                set key [list [get_name [$end target_clk]] [expr {$side eq "max" ? "setup" : "hold"}] $rf]
+                if {![dict exists $found $key] || $value > [dict get $found $key]} {
+                    dict set found $key $value
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The top's own views keep write_timing_model's values, since the margins of its 1,300 inputs
+# would be measured on the whole top, and so do the views with ideal clocks that CI makes.
+set derated_checks [expr {[info exists abstract(derated_checks)] && $abstract(derated_checks) && $clocks eq "propagated"}]
+set margins {}
+if {$derated_checks} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $clock_ports} {
+            dict set margins [get_full_name $port] [check_margins $port]
+        }
+    }
+}
+
+# EARLY OUTPUT ARCS
+# The outputs' arcs come from the late paths alone (upper pin capacitances, slow slews), and the
+# top times hold on them. The smallest ratio of an output's early arrival to its late one, without
+# derates, goes to the top, which shortens the views' early arcs by it.
+if {$derated_checks} {
+    sta::unset_timing_derate_cmd
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set ratio 1.0
+    foreach port [all_outputs] {
+        set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+        foreach rf {rise fall} {
+            set late [sta::vertex_worst_arrival_path_rf $vertex $rf max]
+            set early [sta::vertex_worst_arrival_path_rf $vertex $rf min]
+            if {$late ne "NULL" && $early ne "NULL" && [$late arrival] > 0} {
+                set ratio [expr {min($ratio, [$early arrival] / [$late arrival])}]
+            }
+        }
+    }
+    apply_environment
+    set out [open $views/${lib_name}_early.rpt w]
+    puts $out [format "%s early %.4f" $lib_name $ratio]
+    close $out
+}
+
 # REGISTER LATENCY
 # The top balances its own registers against the latency that this view puts behind each
 # propagated clock pin, measured here with the view's constraints (no driving cell, so a sharp
@@ -153,6 +227,55 @@ proc group_end {text start} {
         }
     }
     error "an unclosed group in the Liberty view"
+}
+
+# CHECK VALUES
+# The clock of each check arc is named by its pin, the clock's source.
+if {$derated_checks} {
+    set clock_pins {}
+    foreach clock [all_clocks] {
+        dict set clock_pins [get_full_name [get_property $clock sources]] [get_name $clock]
+    }
+    set value_pattern {_constraint\(scalar\) \{\s*values\("([^"]+)"\)}
+    set in [open $lib_path.tmp r]
+    set text [read $in]
+    close $in
+    set changed 0
+    set largest 0.0
+    dict for {name found} $margins {
+        set pin_start [string first "pin(\"$name\")" $text]
+        if {$pin_start < 0} {
+            error "$lib_name has no pin $name"
+        }
+        set pin_end [group_end $text $pin_start]
+        set group [string range $text $pin_start $pin_end]
+        set at 0
+        while {[set start [string first "timing() \{" $group $at]] >= 0} {
+            set end [group_end $group $start]
+            set timing [string range $group $start $end]
+            if {[regexp {related_pin : "([^"]+)";\s*timing_type : (setup|hold)_rising;} $timing -> related check]} {
+                foreach rf {rise fall} {
+                    set key [list [dict get $clock_pins $related] $check $rf]
+                    if {![dict exists $found $key] || ![regexp -indices "${rf}$value_pattern" $timing -> number]} {
+                        error "$lib_name: no $rf $check value for $name against $related"
+                    }
+                    set value [dict get $found $key]
+                    set largest [expr {max($largest, abs($value - [string range $timing {*}$number]))}]
+                    set timing [string replace $timing {*}$number [format %.5f $value]]
+                    incr changed
+                }
+                set group [string replace $group $start $end $timing]
+                set end [expr {$start + [string length $timing] - 1}]
+            }
+            set at [expr {$end + 1}]
+        }
+        set text [string replace $text $pin_start $pin_end $group]
+    }
+    set out [open $lib_path.tmp w]
+    puts -nonewline $out $text
+    close $out
+    puts [format "abstract: %d check values of %s with the derates, the largest change %.2f ps; outputs' early ratio %.4f" \
+        $changed $lib_name $largest $ratio]
 }
 
 if {$clocks eq "ideal"} {

@@ -116,6 +116,8 @@ set leaves(max_moves)    20
 # VIEWS
 # The port clock stays ideal in the partition's timing views (see flow/abstract.tcl).
 set abstract(ideal_clocks) {port_clk}
+# Check arcs are measured again with the derates (flow/abstract.tcl).
+set abstract(derated_checks) 1
 set abstract(port_mux)      u_port_clk_mux.u_mux
 set abstract(port_mux_test) B1
 set abstract(port_mux_out)  Y

@@ -186,14 +186,6 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
 set eco(setup_margin)   0
 set eco(hold_margin)    5
 
-# Flat timing of the whole hierarchy on TF4 (with one joined SPEF) read func SS setup at
-# scan_out[15] and scan_out[57], launched in a partition, at -4.38 ps against +1.0 ps at the top.
-# The ECO rounds time the partitions' arcs with a late derate of 1.06 in place of 1.05, about 6 ps
-# on those 630 ps arcs. Sign-off and the other stages never see it.
-set eco(block_late_derate)  1.06
-if {[info exists ::env(ECO_MODE)]} {
-    set ::flow_block_late_derate $eco(block_late_derate)
-}
 set eco(route_attempts) 3
 
 # A few long strip nets came out of routing just over the slew limit, so each functional round

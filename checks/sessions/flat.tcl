@@ -52,9 +52,10 @@ foreach copy $copies {
 # TOP PORT REFERENCE
 # A top port's budget counts from the mean arrival at the top's own registers, as in the top's
 # sign-off, where the partitions are views. The flat netlist shows the partitions' registers as
-# well, so the arrival measurement that the top's SDC sources leaves them out here. A clock with
-# no register in the top, a port clock, keeps the partitions' registers, which its view puts at
-# the partition's pin.
+# well, so the arrival measurement that the top's SDC sources leaves them out here. It leaves the
+# macros' clock pins out too, as the top's sign-off does with every block; this timer has no
+# database to tell it which cells are blocks. A clock with no register in the top, a port clock,
+# keeps the partitions' registers, which its view puts at the partition's pin.
 proc top_registers_only {} {
     if {[info commands ::clock_arrival::every_latency] ne ""} {
         rename ::clock_arrival::every_latency {}
@@ -62,7 +63,7 @@ proc top_registers_only {} {
     rename ::clock_arrival::latencies ::clock_arrival::every_latency
     proc ::clock_arrival::latencies {{skip {}}} {
         set found {}
-        dict for {clock pins} [every_latency $skip] {
+        dict for {clock pins} [every_latency [concat $skip $::floorplan(macro)]] {
             set own {}
             dict for {pin corners} $pins {
                 if {![regexp {^u_port\d+/} [sta::get_full_name $pin]]} {
