@@ -97,13 +97,17 @@ set busroute(max_overflow) 20
 set pdn(rail_width)     0.018
 set pdn(m5_width)       0.12
 set pdn(m5_pitch)       5.4
-set pdn(macro_m5_pitch) 2.16
+set pdn(macro_m5_width) 0.216
+set pdn(macro_m5_pitch) 1.08
+set pdn(macro_m6_width) 0.288
+set pdn(macro_m6_pitch) 2.7
 set pdn(m6_width)       0.288
 set pdn(m6_pitch)       10.8
 set pdn(m7_pitch)       1.35
-set pdn(m8_width)       1.92
-set pdn(m8_spacing)     1.2
-set pdn(m8_pitch)       6.24
+set pdn(block_m7_every) 1
+set pdn(m8_width)       1.44
+set pdn(m8_spacing)     1.0
+set pdn(m8_pitch)       4.9
 set pdn(m9_width)       1.92
 set pdn(m9_pitch)       50.0
 set pdn(cut_m6_m7)      {0.078 0.078}

@@ -28,9 +28,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7 STRAPS
 # M7 wires must lie on tracks at the layer's width, and one track in three is reserved for the
 # other planes, so each M7 strap is one free track wide: VDD on the first free track of a group
-# and VSS on the second. The offset is taken from the track grid. The straps carry the partitions'
-# current from M8 down to their M6 pins, so they are dense. They run to the die's edge: ended at
-# the last M8 strap, they left the outer V7 cuts without their M7 end enclosure (V7.M7.EN.1).
+# and VSS on the second. The offset is taken from the track grid. Over the partitions and the bank
+# macros the blocks' own grids take their place. Elsewhere they run to the die's edge: ended at the
+# last M8 strap, they left the outer V7 cuts without their M7 end enclosure (V7.M7.EN.1).
 set m7        [$tech findLayer M7]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
 set m7_step   [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
@@ -46,6 +46,43 @@ set m7_offset  [um [expr {$first - $core_lx}]]
 set m7_spacing [um [expr {$m7_step - [$m7 getWidth]}]]
 set m7_pitch   [um [expr {$group * round($pdn(m7_pitch) * $dbu / $group)}]]
 
+# M8 STRAPS
+# The bumps feed the M9 straps at points power(spacing) apart along each strap, in rows across the
+# die. The M8 pitch is the whole fraction of the row spacing nearest to pdn(m8_pitch), and a VSS
+# and VDD strap pair straddles each row, so that every feed point has M8 of both nets under it.
+# With the rows between two VDD straps, VDD read 8 mV more than VSS at the bank macros.
+set core_h    [um [[$block getCoreArea] dy]]
+set row_step  [expr {$core_h / max(1, round($core_h / $power(spacing)))}]
+set m8_pitch  [expr {round($dbu * $row_step / round($row_step / $pdn(m8_pitch))) / double($dbu)}]
+set m8_offset [expr {fmod($row_step / 2 - ($pdn(m8_width) + $pdn(m8_spacing)) / 2, $m8_pitch)}]
+if {$m8_offset < $pdn(m8_width) / 2} {
+    set m8_offset [expr {$m8_offset + $m8_pitch}]
+}
+set m8_offset [expr {round($dbu * $m8_offset) / double($dbu)}]
+
+# BLOCK M7 STRAPS
+# The partitions and the bank macros have grids of their own with a strap pair every
+# pdn(block_m7_every) groups, in place of the core's straps. pdngen measures a block grid's offsets
+# from the block's own outline, so each block takes the offset of the first free track after its
+# left edge.
+set block_m7_pitch [um [expr {$pdn(block_m7_every) * $group}]]
+
+proc block_m7_offset {inst} {
+    set left  [[$inst getBBox] xMin]
+    set first [lindex $::m7_tracks 0]
+    set track [expr {int(ceil(double($left - $first) / $::m7_step))}]
+    while {$track % $::floorplan(blocked_every) != 1} {
+        incr track
+    }
+    return [um [expr {$first + $track * $::m7_step - $left}]]
+}
+
+# define_pdn_grid takes -instances as regular expressions, and a bank macro's name alone also
+# matches its tie cells.
+proc instance_pattern {name} {
+    return "^[string map {. \\.} $name]\$"
+}
+
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $pdn(rail_width) -followpins
@@ -54,7 +91,8 @@ add_pdn_stripe -grid core -layer M5 -width $pdn(m5_width) -spacing 0.072 -pitch 
 add_pdn_stripe -grid core -layer M6 -width $pdn(m6_width) -spacing 0.096 -pitch $pdn(m6_pitch) -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
     -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width $pdn(m8_width) -spacing $pdn(m8_spacing) -pitch $pdn(m8_pitch) -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $pdn(m8_width) -spacing $pdn(m8_spacing) -pitch $m8_pitch \
+    -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $pdn(m9_width) -spacing 1.6 -pitch $pdn(m9_pitch) -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -72,20 +110,69 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_m8_m9)
 # M1 and M2 from the far end of the strip (18 mV at TT).
 set channel_halo [expr {$floorplan(channel) / 2 + 1.0}]
 set row_halo [expr {$floorplan(keepout) / 2}]
-define_pdn_grid -name partitions -macro -instances $floorplan(partitions) -grid_over_boundary \
-    -halo [list $channel_halo $row_halo $channel_halo $row_halo] -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $pdn(cut_m6_m7)
-add_pdn_connect -grid partitions -layers {M7 M8}
+
+# The IR analysis draws each partition pin's current at the pin's middle. With a strap every
+# 1.344 um most of that current ran along the M6 pin itself, so the M7 straps over a partition
+# take every group of free tracks. The top routes almost nothing there but the reserved third.
+foreach name $floorplan(partitions) {
+    define_pdn_grid -name $name -macro -instances [instance_pattern $name] -grid_over_boundary \
+        -halo [list $channel_halo $row_halo $channel_halo $row_halo] -voltage_domains CORE
+    add_pdn_stripe -grid $name -layer M7 -width $m7_width -spacing $m7_spacing -pitch $block_m7_pitch \
+        -offset [block_m7_offset [$block findInst $name]]
+    add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $pdn(cut_m6_m7)
+    add_pdn_connect -grid $name -layers {M7 M8}
+}
 
 # BANK MACROS
-# Their M4 supply rails are joined by M5 straps of their own, which the core grid's M6 crosses.
-define_pdn_grid -name banks -macro -cells $floorplan(macro) -grid_over_boundary \
-    -halo [lrepeat 4 $floorplan(keepout)] -voltage_domains CORE
-add_pdn_stripe -grid banks -layer M5 -width $pdn(m5_width) -spacing 0.072 -pitch $pdn(macro_m5_pitch) -offset 0.5
-add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M6}
+# Their M4 supply rails are joined by M5 straps of their own, and these by M6 and M7 straps of
+# their own up to the core's M8. Each macro draws about 7.4 mW at sign-off, which the strip's M6
+# every 10.8 um and M7 every 1.344 um could not carry within the top's share.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $floorplan(macro)} {
+        continue
+    }
+    set name [string map {. _} [$inst getName]]
+    define_pdn_grid -name $name -macro -instances [instance_pattern [$inst getName]] -grid_over_boundary \
+        -halo [lrepeat 4 $floorplan(keepout)] -voltage_domains CORE
+    add_pdn_stripe -grid $name -layer M5 -width $pdn(macro_m5_width) -spacing 0.072 -pitch $pdn(macro_m5_pitch) \
+        -offset 0.5
+    add_pdn_stripe -grid $name -layer M6 -width $pdn(macro_m6_width) -spacing 0.096 -pitch $pdn(macro_m6_pitch) \
+        -offset 0.5
+    add_pdn_stripe -grid $name -layer M7 -width $m7_width -spacing $m7_spacing -pitch $block_m7_pitch \
+        -offset [block_m7_offset $inst]
+    add_pdn_connect -grid $name -layers {M4 M5}
+    add_pdn_connect -grid $name -layers {M5 M6}
+    add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $pdn(cut_m6_m7)
+    add_pdn_connect -grid $name -layers {M7 M8}
+}
 
 pdngen -failed_via_report $build/pdn_failed_vias.rpt
+
+# M7 END STUBS
+# Where a block grid ends an M7 strap inside an M8 strap of the same net, pdngen fills the
+# overlap with V7 cuts to within 2 nm of the strap's end, and the deck wants 11 nm of M7 there
+# (V7.M7.EN.1). Each M7 strap end inside the die is lengthened by 50 nm.
+set die  [$block getDieArea]
+set stub [expr {round(0.05 * $dbu)}]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set stubs {}
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m7} {
+                continue
+            }
+            if {[$box yMin] > [$die yMin]} {
+                lappend stubs [list [$box xMin] [expr {[$box yMin] - $stub}] [$box xMax] [$box yMin]]
+            }
+            if {[$box yMax] < [$die yMax]} {
+                lappend stubs [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $stub}]]
+            }
+        }
+        foreach box $stubs {
+            odb::dbSBox_create $swire $m7 {*}$box STRIPE
+        }
+    }
+}
 
 # CHECKS
 foreach net {VDD VSS} {
