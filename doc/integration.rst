@@ -234,26 +234,17 @@ only while ``core_clk``, ``scan_clk`` and the four port clocks are low. The
 test controller holds ``scan_clk`` low outside shift mode, and the chip holds
 ``core_clk`` low while the chains shift.
 
-.. note::
-
-   **Shift-mode port-register clock, to be revised.** The top's shift
-   constraints and the partition's views place each partition's port
-   registers at the top registers' mean arrival, as the clock
-   ``scan_clk_port`` on the partitions' ``port_clk`` pins (515.3 ps at SS,
-   368.7 ps at TT and 285.5 ps at FF in TS6), because the views show the port
-   tree's root at that pin and not the port-clock mux. Read flat on F5 and
-   TF6 as the own check reads the hierarchy, the 329 port registers of each
-   copy that sit behind no clock gate are clocked at 591.1 to 610.5 ps at SS,
-   82.6 to 87.5 ps after ``scan_clk_port`` by each copy's mean, 60.9 to
-   65.1 ps after it at TT and 50.8 to 54.7 ps after it at FF. The 1,692
-   ingress FIFO entries behind the port clock gates are not in these
-   figures, and in S8 they come about 5 ps after the other port registers
-   at SS. The top's ECO
-   rounds repair against a lag of 82.8 ps, a figure of TF4, and sign-off
-   never sees the lag. Shift-mode hold into the port registers is therefore
-   judged only by flat timing, which reads -0.52 ps at TT and -0.98 ps at FF
-   at ``u_port2/tx_valid`` from ``p2_tx_ready``. This paragraph changes once a
-   shift-mode view or constraint carries the port registers' real clock.
+In shift mode the top's constraints clock each partition's ``port_clk`` pin,
+where the view shows the port tree's root, at the arrival of ``scan_clk`` at the
+same partition's ``core_clk`` pin plus the port registers' mean insertion from
+that pin through the port-clock mux. The abstract stage measures that insertion
+at each corner and writes it beside the views
+(``lbs_port_shift_clock.rpt``); on F5 it is 346.3, 238.6 and 178.6 ps at SS, TT
+and FF, 104, 65 and 44 ps after the core registers' mean. The hand-off SDCs of
+the top carry the resulting latency as numbers. The partition's shift SDC holds
+its port inputs 20 ps before its own registers' mean, because the top's
+registers lead the partition's in this mode and the timer checks a scan flop's
+D input in shift mode too.
 
 Routing and power
 -----------------
@@ -516,13 +507,13 @@ view's constraints as read. It is not part of the hand-off.
 Each SDC is written for one corner because the constraints resolve figures
 against the session that reads them: the macro's late derate is 1.5 at SS and
 1.1 at TT and FF, the port budgets count from the register nearest the mean
-arrival at that corner, and the top's shift mode gives ``scan_clk_port`` the
-top registers' mean as source latency (510.5 ps at SS, 367.2 ps at TT and
-285.8 ps at FF on TF6). Written once in the flow's single-corner session
-without parasitics, that latency came out as 367.0 ps for every corner, and
-each reference pin was picked without wires. Sign-off extracts its own
-parasitics at each corner, so its figures differ by a few ps (515.3 ps at SS
-in TS6).
+arrival at that corner, and the top's shift mode gives ``scan_clk_port`` at
+each partition a source latency from that corner's arrival at the partition's
+``core_clk`` pin. Written once in the flow's single-corner session without
+parasitics, one latency stood for every corner (367.0 ps on TF6, against
+510.5, 367.2 and 285.8 ps per corner), and each reference pin was picked
+without wires. Sign-off extracts its own parasitics at each corner, so its
+figures differ by a few ps (515.3 ps at SS in TS6 against 510.5 ps).
 
 ``make handoff-check`` reads each LEF in OpenROAD and each Liberty view in
 OpenROAD and in OpenSTA, fails on any warning or error of the readers, and
@@ -543,17 +534,24 @@ Limits of the views
 - The port clocks are ideal in both levels' views. The arcs of the port pins
   count from the mean arrival at the port registers, within half the port
   tree's skew, and the port tree's own insertion is not in the views.
-- In shift mode the views can't show the port-clock mux, so the port
-  registers' shift clock is the approximation described under scan_clk and
-  shift mode.
+- In shift mode the views can't show the port-clock mux. The top's shift
+  constraints put the port registers at their mean shift-mode arrival, as
+  described under scan_clk and shift mode, so a port register away from that
+  mean is timed within half the port tree's skew.
 - The Liberty area is the cells' area (5,697.5 um2 for ``lbs_port`` and
   28,775.9 um2 for ``murcia_lbs``), not the outline. The LEF gives the
   outline.
 - The views are written with a sharp edge at every input, without the BUFx4
   of the SDCs, and the register latencies beside them are measured that way.
-- The top's ECO rounds alone time the partitions' arcs with a late derate of
-  1.06 and put ``scan_clk_port`` 82.8 ps later in shift mode. Sign-off and the
-  hand-off SDCs never see these margins.
+  Where the top's clock driver and the 53 um net to the partition's root
+  buffer give a real edge, paths out of the partition read about 3.5 ps worse
+  at SS in flat timing than through the view (F5 in TF6).
+- ``write_timing_model`` sets the derates aside, so the abstract stage
+  measures every setup and hold value of the partition's inputs again with the
+  derates and writes those into the view. Each output has one arc, from the
+  late paths, so the top's early derate on the partition is 0.95 times the
+  smallest early-to-late ratio over the outputs, which is written beside each
+  view (``lbs_port_CORNER_early.rpt``) and read by the top's constraints.
 - The hand-off SPEF is the finish stage's one extraction, while sign-off
   extracts its own at each corner.
 
