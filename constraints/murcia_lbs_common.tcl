@@ -76,10 +76,13 @@ proc apply_environment {} {
     set_timing_derate -late 1.05 -net_delay
     set_timing_derate -early $macro_early -cell_delay [get_lib_cells */fakeregfile_128x64]
     set_timing_derate -late $macro_late -cell_delay [get_lib_cells */fakeregfile_128x64]
+    # A flat netlist has no partition cell, and there the partition's own cells take the derates.
     global block_early
-    set partition [get_lib_cells -quiet */lbs_port]
-    if {[llength $partition]} {
-        set_timing_derate -early $block_early -cell_delay $partition
+    if {[llength [info commands ::sta::pin_sim_logic_value]]} {
+        set partition [get_lib_cells -quiet */lbs_port]
+        if {[llength $partition]} {
+            set_timing_derate -early $block_early -cell_delay $partition
+        }
     }
 }
 
@@ -91,7 +94,10 @@ proc apply_environment {} {
 set block_early 0.95
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/lbs_port_views"}]
-    set corners [expr {[info exists ::env(SIGNOFF_CORNER)] ? [list $::env(SIGNOFF_CORNER)] : {SS TT FF}}]
+    set corners {SS TT FF}
+    if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) in $corners} {
+        set corners [list $::env(SIGNOFF_CORNER)]
+    }
     set ratios {}
     foreach corner $corners {
         set report $views/lbs_port_${corner}_early.rpt

@@ -23,13 +23,27 @@ set_case_analysis 0 [get_ports core_clk]
 
 apply_environment
 
+# SCAN FLOPS' D INPUTS
+# scan_en holds the SE pin of every stitched scan flop at 1, so the flop takes SI and its D input
+# is deselected. The cell's timing model checks D whatever SE is, so the checks at D are cut where
+# SE simulates to 1 under this mode's case analysis. A flop whose SE is not held at 1 keeps them.
+if {[llength [info commands ::sta::pin_sim_logic_value]]} {
+    set deselected {}
+    foreach flop [get_cells -hierarchical -filter "ref_name == SDFHx1_ASAP7_75t_R"] {
+        if {[sta::pin_sim_logic_value [get_pins -of_objects $flop -filter "lib_pin_name == SE"]] eq "1"} {
+            lappend deselected [get_pins -of_objects $flop -filter "lib_pin_name == D"]
+        }
+    }
+    set_false_path -to $deselected ;# SE held at 1: the scan mux passes SI, never D
+}
+
 # PARTITION PORT CLOCKS
 # The views keep each partition's port registers at its port_clk pin, where scan_clk_port is
 # created. In shift mode those registers are clocked from the partition's core_clk pin through its
-# port-clock mux, so each port_clk pin takes as source latency the clock's arrival at the same
-# partition's core_clk pin plus the port registers' mean insertion from there, which the
-# partition's views give for each corner. With several corners loaded, the least sum is taken for
-# hold and the largest for setup. Before the tree it is 0.
+# port-clock mux, so scan_clk_port takes as source latency the clock's arrival at a partition's
+# core_clk pin plus the port registers' mean insertion from there, which the partition's views
+# give for each corner. The least over the four partitions and the loaded corners is taken for
+# hold and the largest for setup; they lie about 4 ps apart at one corner. Before the tree it is 0.
 source /opt/signoff/sdc.tcl
 lassign [::clock_arrival::measure scan_clk] name pins means
 if {[dict size $means]} {
@@ -62,16 +76,19 @@ if {[dict size $means] && [llength $port_views]} {
             error "murcia_lbs shift constraints: scan_clk does not reach $partition/core_clk"
         }
         dict for {corner seconds} [dict get $arrivals scan_clk] {
+            # A session with one corner names its scene default, and SIGNOFF_CORNER names the corner.
+            if {![dict exists $port_insertion $corner] && [info exists ::env(SIGNOFF_CORNER)]} {
+                set corner $::env(SIGNOFF_CORNER)
+            }
             if {![dict exists $port_insertion $corner]} {
                 error "murcia_lbs shift constraints: $insertion_report has no corner $corner"
             }
             dict lappend latencies $partition [expr {[sta::time_sta_ui $seconds] + [dict get $port_insertion $corner]}]
         }
     }
-    dict for {partition values} $latencies {
-        set_clock_latency -source -clock scan_clk_port -min [tcl::mathfunc::min {*}$values] [get_pins $partition/port_clk]
-        set_clock_latency -source -clock scan_clk_port -max [tcl::mathfunc::max {*}$values] [get_pins $partition/port_clk]
-    }
+    set values [concat {*}[dict values $latencies]]
+    set_clock_latency -source -min [tcl::mathfunc::min {*}$values] [get_clocks scan_clk_port]
+    set_clock_latency -source -max [tcl::mathfunc::max {*}$values] [get_clocks scan_clk_port]
 }
 
 # PORTS

@@ -503,5 +503,55 @@ The worst setup is at ``tx_data_q[121]`` from ``tx_ready`` again. Slew at most 2
 0.66% (VDD) and 0.69% (VSS), 39.71 mW on the workload, DRC and LVS clean, mutants 29 of 30 and 19
 of 20 in control, lines 99.8% and branches 99.5%, bench egress 127.86 Gb/s.
 
+Run F6, shift-mode port clock closed in the partition (stopped)
+---------------------------------------------------------------
+
+At 4c78321 to cbae344: the registers above the leaves move in the tree stage (one register, 4.5 um
+to ``clkbuf_leaf_58_core_clk_regs``; core_clk skew at the tree 46.7 ps at SS against 84.4 ps
+before the move), the routing stage starts its incremental global route ahead of each repair,
+and the ECO is 8_eco (both modes) and 8_2_eco (both modes) with the stage 8_3_eco gone. Three
+ways of closing the shift-mode hold into the port registers were tried in turn on this run:
+
+============================================== ======================== ========================
+Constraint                                     Shift ECO at the tree     Outcome
+============================================== ======================== ========================
+none (F5)                                      897 cells                 flat shift hold -8.97 ps
+functional window, inputs held 70 ps (FF)      360 cells, tree-stage     stopped: hold buffers at
+before the port registers' mean                hold share 6.20%          the tree 6.20% against
+                                                                         4.89%, every port input
+shift SDC, inputs held 20 ps before the mean   1,139 cells               stopped in 8_2_eco:
+                                                                         setup -35.7 ps at SS
+============================================== ======================== ========================
+
+The last one routed (grt WNS +0.1 ps, route -2.2 ps, both better than F5's -28.6 ps at route with
+the repair ahead of the incremental global route) and then failed in the ECO::
+
+   eco: func after: SS setup -11.1 ps (TNS -67.3), hold 20.6 ps (TNS 0.0)
+   eco: shift: 58 cells added, 58 new or resized
+   eco: func before: SS setup -36.2 ps (TNS -471.8), hold 20.3 ps (TNS 0.0)
+   eco: func after: SS setup -35.8 ps (TNS -460.0), hold 20.6 ps (TNS 0.0)
+
+   tx_ready (in)                              827.92
+   hold7296/Y (BUFx2_ASAP7_75t_R)      25.48  853.39
+   hold6390/Y (BUFx2_ASAP7_75t_R)      24.51  877.91
+   hold5453/Y (BUFx2_ASAP7_75t_R)      24.68  902.59
+   input1921/Y (BUFx2_ASAP7_75t_SL)    32.51  935.09
+   ...
+   tx_data_q[127]/D                          1288.45   slack -35.68
+
+The shift rounds put three hold buffers on ``tx_ready`` ahead of its fan-out to the 128
+``tx_data_q`` registers, the partition's setup-critical port path. They were there for the D
+inputs of those registers, which every one of them failed with the lead. The timer checks a scan
+flop's D in shift mode whatever its SE, and every one of the 7,260 scan flops, ``tx_valid``
+included, is stitched with its SE on ``scan_en``. So the D checks in shift mode are of paths that
+the scan mux deselects, and the flat miss at ``tx_valid`` is one of them. The partition and top
+shift SDCs now cut the D checks of every scan flop whose SE simulates to 1 under the mode's case
+analysis, and the lead is gone. On F5 that leaves the worst shift hold at FF at an SI input
+(+6.82 ps at ``u_reseq.entry_tag[127]/SI``). Run F7 starts from it.
+
+Stage times of F6 with the top's run TF7 beside it on the machine: global placement 208 s, tree
+316 s, routing 54 minutes, 8_eco 63 minutes. Each ECO round runs the detailed router's full
+passes over the block however few nets it changed (two passes of about 12 minutes in 8_eco).
+
 Open
 ----
