@@ -240,9 +240,11 @@ Findings of the layout
      - ``scan_clk_port`` takes, at each partition, the arrival at its
        ``core_clk`` pin plus the port registers' shift-mode insertion that the
        abstract stage writes for each corner, in the flow, at sign-off and in
-       the hand-off SDC. In shift mode the partition holds its port inputs
-       20 ps before its registers' mean, the gap that flat timing showed.
-     - top sign-off shift mode, ``make check-flat_timing``
+       the hand-off SDC. The flat miss itself was a D check of a stitched
+       scan flop, which the scan mux deselects in shift mode: both levels'
+       shift SDCs cut the D checks of every scan flop whose SE is held at 1.
+     - top sign-off shift mode (TS7), ``make check-flat_timing``,
+       ``make scan-shift``
    * - L2
      - Flat timing counted the top's port budgets from the mean of every
        register, the partitions' included, about 10 ps later than the top's

@@ -241,10 +241,9 @@ that pin through the port-clock mux. The abstract stage measures that insertion
 at each corner and writes it beside the views
 (``lbs_port_shift_clock.rpt``); on F5 it is 346.3, 238.6 and 178.6 ps at SS, TT
 and FF, 104, 65 and 44 ps after the core registers' mean. The hand-off SDCs of
-the top carry the resulting latency as numbers. The partition's shift SDC holds
-its port inputs 20 ps before its own registers' mean, because the top's
-registers lead the partition's in this mode and the timer checks a scan flop's
-D input in shift mode too.
+the top carry the resulting latency as numbers. Both levels' shift SDCs cut the
+checks at the D input of every scan flop whose SE is held at 1, since the scan
+mux then passes SI, and every scan flop is stitched.
 
 Routing and power
 -----------------

@@ -458,14 +458,17 @@ the views. The sign-off and hand-off SDCs carry the same latency.
 The port tree is longer than the core tree, so in shift mode the port
 registers trail the core registers. In the partition F5 the port registers'
 mean lay 44, 65 and 104 ps after the core registers' mean at FF, TT and SS.
-The partition's shift SDC counts its port pins from the mean of its own
-registers, port registers included, while the top counts them from the top's
-registers' mean, which leads it. Flat timing of F5 in TF6 read hold into
-``tx_valid`` from ``tx_ready`` (a register that takes D in shift mode) 20 ps
-worse at FF than the partition alone, and the scan flops' D inputs, which the
-timer checks in shift mode too, by as much. The partition's shift SDC holds
-the port inputs 20 ps before its mean, with the flow's 5 ps of hold margin on
-top.
+No shift-mode path from a port pin reaches a port register's D input, because
+every scan flop is stitched with its SE on ``scan_en``, and in shift mode the
+flop's scan mux passes SI. The cells' timing models check D whatever SE is, so
+both levels' shift SDCs cut the checks at D of every scan flop whose SE
+simulates to 1 under the mode's case analysis. That selection is the
+structural proof of the exception, and the scan shift simulation, which shifts
+a pattern through every chain with ``scan_en`` at 1 and fails on a flop that
+takes D, is its assertion. Without the cut, the shift-mode repair buffered the
+port inputs for those D checks: 897 hold cells at the partition's tree stage
+in F5 against 16 with it (F7), and in F6 three hold buffers on ``tx_ready``
+ahead of its fan-out cost 35.7 ps of setup at SS.
 
 Port and core clocks are asynchronous.
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
@@ -670,8 +673,7 @@ Timing         setup at SS (0.63 V, 100 C), hold at SS, TT and FF, both modes, 5
                typical view scaled by 1.5, and their figures are estimates
 Port interface 400 ps input and output delay of port_clk, BUFx4 driver, 4 fF load, at the
                top's pins. The partition closes its port paths against 440 ps, since
-               the top's port buffer (BUFx2, 30 ps at SS) and wire lie between, and
-               in shift mode holds its port inputs 20 ps before its registers' mean
+               the top's port buffer (BUFx2, 30 ps at SS) and wire lie between
 Clock tree     core_clk skew 80 ps in a partition and 100 ps across the hierarchy,
                insertion 350 ps in a partition and 595 ps from the root
 Hold buffers   under 8% of standard-cell area at each level
