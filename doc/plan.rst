@@ -653,8 +653,8 @@ A budget at a top pin counts from the mean arrival at the top's own registers.
 That is the insertion delay that the chip's tree balances against at the
 ``core_clk`` pin, and it is what the top's sign-off measures, since it sees the
 partitions only through their views. The partitions' registers are balanced
-to the same mean within the clock-tree budget, and in the layout TF4 their mean
-lay about 10 ps later. Flat timing of the hierarchy counts the top's port
+to the same mean within the clock-tree budget; in the layout TF7 their means
+lay 12 to 16 ps earlier at SS (489.6 to 493.2 ps against the top's 505.2 ps). Flat timing of the hierarchy counts the top's port
 budgets from the same mean, the top's registers alone.
 
 Budgets

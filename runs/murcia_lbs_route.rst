@@ -654,3 +654,60 @@ flat hold (joined SPEF)                 -2.73 ps       -2.08 ps (func SS), -0.98
 top hold buffers                        3.49%          2.80%
 sign-off verdict                        OPEN (ir)      OPEN (ir, the command's row)
 ======================================= ============== ==============
+
+Run TF7, the top with the shift-mode port clock carried
+-------------------------------------------------------
+
+At 4c78321 to b857238, on F5 and F5's views written again by the abstract stage, which now
+measures the shift-mode port-register insertion from the ``core_clk`` pin (346.3, 238.6 and
+178.6 ps at SS, TT and FF) and writes it beside the views. The grid is still TF6's; the reworked
+grid came later. Changes against TF6:
+
+- ``scan_clk_port`` takes the arrival at a partition's ``core_clk`` pin plus that insertion, in
+  the flow, at sign-off and in the hand-off SDC, and the ECO-only lag of 82.8 ps is gone.
+- The ECO-only late derate of 1.06 is gone. The views of this run still hold the plain check
+  values of ``write_timing_model``, and the early-ratio files beside them were written as 1.0000,
+  so the top's constraints took the plain 0.95 on the partitions.
+- The routing stage starts its incremental global route ahead of each repair.
+
+Four threads to the tree, eight from it on, with the partition's run F6 beside it on the
+machine: 2 hours 33 minutes from the views to the GDS (routing 41 minutes, 8_eco 64, 8_2_eco
+31)::
+
+   cts: setup WNS 1.8 ps, TNS 0.0 ps at SS; hold 14.8 ps at SS, 4.4 ps at FF
+   eco: shift before: FF setup 527.7 ps (TNS 0.0), hold 4.4 ps (TNS 0.0)
+   grt: setup WNS 11.4 ps, TNS 0.0 ps at SS; hold 18.0 ps at SS, 1.8 ps at FF
+   route: setup WNS 20.9 ps, TNS 0.0 ps at SS; hold 12.4 ps at SS, -4.6 ps at FF
+   eco: func after: SS setup 6.1 ps (TNS 0.0), hold 13.5 ps (TNS 0.0); FF setup 206.6 ps (TNS 0.0), hold 4.7 ps (TNS 0.0)
+   eco: shift: 5 cells added, 5 new or resized
+   budget: every port input within its budget
+   final: setup WNS 20.6 ps, TNS 0.0 ps at SS; hold 17.4 ps at SS, 5.0 ps at FF, 10.9 ps at TT
+   final: 22469 cells, 3764.0 um2, hold buffers 105.6 um2 (2.81%), SLVT 0.17% of cells
+
+With the real port clock, the shift round at the tree added 3 cells and the routed one 5, and
+no hold buffer took a MAC input past the partition's 40 ps, so ``8_3_eco`` removed nothing (TF5
+had added 66 such buffers against the ECO-only lag). Each ECO round still runs the detailed
+router's full passes over the top however few nets it changed: 8_2_eco added 2 cells and took
+31 minutes, two passes of 12.6 and 11.4 minutes.
+
+The first sign-off attempt on TF7 stopped in every timing check at the shift SDC: a sign-off
+session with one corner names its scene ``default``, which the insertion report has no line for.
+The SDC now takes ``SIGNOFF_CORNER`` there. The next attempt failed the sdc check only::
+
+   fail read/shift: u_port0/port_clk, u_port1/port_clk, u_port2/port_clk and 1 more: set a source latency on the clock, not on a pin or port
+
+so the latency is now set on ``scan_clk_port`` itself, the least and largest over the four
+partitions (they lie 3 to 4 ps apart at a corner). Flat timing of F5 in TF7 (``make
+check-flat_timing``, top port budgets from the top's own registers, the shift D checks of stitched
+scan flops cut) passes:
+
+=================== ============= ============================================================
+Mode and corner     Setup (ps)    Hold (ps)
+=================== ============= ============================================================
+func SS             +3.93         +12.51 at ``u_bank3.desc_rows[362]/SI`` (TF6: -2.08)
+func TT             +132.35       +9.97
+func FF             +205.24       +4.90
+shift SS            +614.70       +8.44
+shift TT            +735.80       +10.37
+shift FF            +805.19       +5.03 (TF6: -0.98 at ``u_port2/tx_valid`` D)
+=================== ============= ============================================================
