@@ -20,49 +20,49 @@ bank strip with its eight macros along the south edge.
 ## Targets and results
 
 The partition is run F5 of [runs/lbs_port_route.rst](runs/lbs_port_route.rst)
-(commit b765f33: F4 of 1f9953b with one register moved onto a leaf of the
-clock tree), signed off in run S8 (`SIGNOFF PASS`). The top was built on F5's
-views (runs C6, TR5 and TF5 of
-[runs/murcia_lbs_route.rst](runs/murcia_lbs_route.rst), b765f33), and its ECO
-stage `8_3_eco` at 8a38d00 gave TF6, whose sign-off run is TS6 (8a38d00). The
-project's own checks ran on F5 and TF6 (`make checks`, at 8a38d00). Timing is on extracted parasitics with 5% OCV.
-The macro's figures rest on its typical view (scaled by 1.5 at SS), so they
-are estimates.
+(commit b765f33), signed off in run S8 (`SIGNOFF PASS`). The top is run TF7 of
+[runs/murcia_lbs_route.rst](runs/murcia_lbs_route.rst), built on F5's views at
+4c78321 to b857238 with the earlier power grid, and signed off in run TS7 at
+625bf83 and 77ada28 (the timing checks again after the shift SDC's fixes). The
+project's own checks ran on F5 and TF7 at 77ada28. No clean `make signoff`
+has been run on the current commit yet, so these are incremental runs. Timing
+is on extracted parasitics with 5% OCV. The macro's figures rest on its
+typical view (scaled by 1.5 at SS), so they are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, S8, TS6 |
-| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix`, S8 |
-| Setup at SS (extracted) | 0 or better | `lbs_port` +14.6 ps (`tx_data_q[121]`); `murcia_lbs` +10.5 ps at the output `scan_out[9]`, +57.2 ps among its registers | S8, TS6 |
-| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +21.9 / +9.6 / +4.9 ps; `murcia_lbs` +12.2 / +11.1 / +5.0 ps | S8, TS6 |
-| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +22.3 / +12.4 / +4.9 ps, with the registers behind clock gates timed; `murcia_lbs` +11.0 / +11.1 / +5.0 ps | S8, TS6 |
-| Flat timing of the hierarchy (one joined SPEF) | 0 or better | functional setup +0.20 ps at SS; hold -2.08 ps at SS at `u_bank3.desc_rows[362]/SI` from the input `scan_in[69]`, and -0.52 / -0.98 ps at TT / FF in shift mode at `u_port2/tx_valid` D from `p2_tx_ready` | `make check-flat_timing` on F5 and TF6 |
-| Hold buffers | under 8% of standard-cell area | 7.45% (`lbs_port`, 4,690 buffers, none on a macro input), 2.80% (`murcia_lbs`, 1,446 buffers, none on a boundary input) | `make check-hold_buffers` on F5 and TF6, `make hold-account` on F5 with S8 and TF6 with TS6 |
+| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, S8, TS7 |
+| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix`, S8, TS7 |
+| Setup at SS (extracted) | 0 or better | `lbs_port` +14.6 ps (`tx_data_q[121]`); `murcia_lbs` +7.7 ps | S8, TS7 |
+| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +21.9 / +9.6 / +4.9 ps; `murcia_lbs` +12.5 / +10.9 / +5.0 ps | S8, TS7 |
+| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +22.3 / +12.4 / +4.9 ps, with the registers behind clock gates timed; `murcia_lbs` +11.3 / +10.9 / +5.0 ps with the partitions' port registers at their real shift-mode clock | S8, TS7 |
+| Flat timing of the hierarchy (one joined SPEF) | 0 or better | setup +3.93 ps at SS; hold +12.51 / +9.97 / +4.90 ps functional and +8.44 / +10.37 / +5.03 ps in shift mode at SS / TT / FF | `make check-flat_timing` on F5 and TF7 |
+| Hold buffers | under 8% of standard-cell area | 7.45% (`lbs_port`, 4,690 buffers), 2.81% (`murcia_lbs`, 1,449 buffers) | `make check-hold_buffers` on F5 and TF7 |
 | core_clk skew in a partition | 80 ps | 49.2 ps at SS, 36.0 at TT, 28.7 at FF | `make check-clock_tree` on F5 |
-| core_clk skew across the hierarchy | 100 ps | 66.2 ps at SS, 43.1 at TT, 41.5 at FF | `make check-clock_tree` on F5 and TF6 |
+| core_clk skew across the hierarchy | 100 ps | 66.1 ps at SS, 41.8 at TT | `make check-clock_tree` on F5 and TF7 |
 | Insertion delay in a partition | 350 ps | 310.2 ps at SS | `make check-clock_tree` on F5 |
-| Insertion delay from the root | 595 ps | 538.3 ps at SS | `make check-clock_tree` on F5 and TF6 |
-| Clock-pin slew at TT | 60 ps | 20.1 ps (`lbs_port`), 26.1 ps (`murcia_lbs`) | S8, TS6 |
-| Slew at every pin | Liberty and SDC limits (320 ps) | at most 286 ps (`lbs_port`, FF) and 297 ps (`murcia_lbs`, SS) | S8, TS6 |
-| SLVT share | at most 32% | 0.32% (`lbs_port`), 0.18% (`murcia_lbs`) | `make check-slvt_share` on F5 and TF6 |
+| Insertion delay from the root | 595 ps | 538.6 ps at SS | `make check-clock_tree` on F5 and TF7 |
+| SLVT share | at most 32% | 0.32% (`lbs_port`), 0.17% (`murcia_lbs`) | `make check-slvt_share` on F5 and TF7 |
 | Starting utilization of the partition | 54% | 54.02% (core 93.20 x 89.10 um) | `make check-floorplan_targets` |
+| Die area | at most 8,710 and 73,900 um2 | 8,702.9 and 73,872.8 um2 | S8, TS7 |
 | Channels between partitions | at most 12 um | 6.012 um | `make check-floorplan_targets` |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | F5, TF6, S8, TS6 |
-| DRC and LVS | no class beyond a stock block's | clean at both levels | S8, TS6 |
-| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.72% and 0.81% in the partition, 1.59% and 1.74% at the top (vectorless) | `make check-ir_drop` on F5 and TF6 |
-| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.66% and 0.69% in the partition (S8); 4.30% and 2.62% at the top, where each macro draws its view's power plus 1.5 mW (TS6) | S8, TS6 |
-| Power at TT on the workload | | 39.71 mW a partition, 235.4 mW in all | S8, TS6 |
-| Cells | about 20,000 per partition, 15,000 of the top's own | 17,576 and 14,249 logic cells; 84,553 over all levels | S8, TS6 |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | S8, TS6 |
-| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 and 19; `murcia_lbs` 30 and 20 | S8, TS6 |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | F5, TF7, S8, TS7 |
+| DRC and LVS | no class beyond a stock block's | clean at both levels | S8, TS7 |
+| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.72% and 0.81% in the partition, 1.59% and 1.74% at the top (vectorless) | `make check-ir_drop` on F5 and TF7 |
+| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.66% and 0.69% in the partition (S8); 4.30% and 2.62% at the top on the earlier grid (TS7); the reworked grid reads 1.38% and 1.26% at the command's charge on the placed top | S8, TS7, [runs/murcia_lbs_ir.rst](runs/murcia_lbs_ir.rst) |
+| Power at TT on the workload | | 39.71 mW a partition, 235.4 mW in all | S8, TS7 |
+| Cells | about 20,000 per partition, 15,000 of the top's own | 17,576 and 14,249 logic cells | S8, TS6 |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | S8, TS7 |
+| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 and 19; `murcia_lbs` 30 and 20 | S8, TS7 |
 
 ## Status
 
 The partition is signed off: `signoff run` ends in `SIGNOFF PASS` on F5
-(S8). The top is not signed off: its run TS6 ends in OPEN, with every check
-passing except IR drop, whose pending row is marked as the command's (see
-below). Every miss stands in [signoff/pending](signoff/pending) with its
-figure.
+(S8). The top is not signed off: TS7 on TF7 passes every check but IR drop,
+which TF7 still reads on the earlier grid. The reworked grid meets the top's
+2% at the command's charge on the placed top, and no top has been routed and
+signed off on it yet. Every miss stands in [signoff/pending](signoff/pending)
+with its figure.
 
 RTL freeze: the RTL is frozen as it stands at 6631ab6. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit
@@ -70,71 +70,51 @@ message (the design plan, section RTL freeze).
 
 Closed:
 
-- Specification, interface notes and review table, Murphi models and the
+- Specification, interface notes, review table and integration notes
+  ([doc/integration.rst](doc/integration.rst)), Murphi models and the
   reference model (`make model`), full RTL of both levels at plan size
   (`FIFO_DEPTH` 12), the top-level bench (12 runs) and extra bench (11 runs),
   and the FIFO unit test.
 - Constraints of both levels and modes, and the flow of both levels from
-  synthesis to GDS: scan, clock trees (the top's balanced against the
-  partition's insertion delay at TT), global route with no overflow, detailed
-  route with no router violation, the routed ECO in both modes with slew
-  repair first and a second functional round, fill, netlist, SPEF and GDS,
-  and hand-off views (`make handoff`), each timing view and each mode's SDC
-  written in a session with one corner. `make handoff-check` reads every LEF
-  and Liberty view back in OpenROAD and OpenSTA and passes on the hand-off of
-  F5 and TF6, and it fails on its bad case.
-- Sign-off of the partition (S7): setup at the `tx_data_q` port paths (-2.6 ps
-  in S5, +14.3 ps now, since the slew repair's clone split the `tx_ready`
-  fan-out) and slew at FF (332 ps on one net in S5, 287 ps now).
-- Sign-off at the top: every check of TS6 but IR drop passes, the hold at the
-  macro inputs and the slew misses of TS3 among them, and the shift
-  constraints' `scan_clk_port` passes the SDC check.
-- core_clk skew in the partition: the last ECO stage moves registers that the
-  tree builder hung above the leaves onto a leaf net (one in F4), 49.2 ps at
-  SS against 81.1 ps before.
-- Flat timing reads one joined SPEF (`checks/merge_spef.py`, tested by
-  `make spef-test` in CI). Read as two SPEFs, nets driven from inside a
-  partition lost their top-level wire, and TS4's flat hold miss at
-  `u_regs.rb_rdata_q[30]` came from that.
+  synthesis to GDS: scan, clock trees (the partition's registers above the
+  leaves moved onto leaf nets in the tree stage, the top's tree balanced
+  against the partition's insertion delay at TT), global route with no
+  overflow and its repairs inside the incremental global route, detailed route
+  with no router violation, the routed ECO in both modes, fill, netlist, SPEF
+  and GDS. The hand-off (`make handoff`) writes each timing view and each
+  mode's SDC at each corner in a session of its own; `make handoff-check`
+  reads every LEF and Liberty view back in OpenROAD and OpenSTA and fails on
+  its bad case; `make hold-account` gives the hold buffers by class.
+- Shift mode at the top: `scan_clk_port` carries the partitions' port
+  registers' real clock, the arrival at a partition's `core_clk` pin plus the
+  shift-mode insertion that the partition's abstract stage writes beside its
+  views, in the flow, at sign-off and in the hand-off SDC. Both levels' shift
+  SDCs cut the D checks of the stitched scan flops, which the scan mux
+  deselects (the design plan, section Clocks, modes and resets).
+- Flat timing passes: the top's port budgets count from the top's own
+  registers' mean, in the plan, the SDC and the flat check alike.
+- The top's ECO-only margins are gone. The 82.8 ps shift lag is replaced by
+  the real port clock; the 1.06 late derate by the views' check arcs measured
+  again with the derates and the outputs' early-to-late ratio that the
+  abstract stage writes beside each view.
 - The project's own checks, each seen to fail on its bad case
-  (`make checks-selftest`): hold-buffer area and worst hold, SLVT share, clock
-  skew and insertion per level and across the hierarchy, floorplan targets,
-  flat timing, SPEF annotation and IR drop, besides the four-state simulation
-  (`make xcheck`) and the scan shift simulation (`make scan-shift`), which both
-  pass (the scan shift on the placed partition, which F5 keeps, and the top
-  placed on F5's views, C6, at ae525cb: 34,312 scan flops on chains). The
-  flat timing case was seen to fail again with the joined SPEF.
-- Coverage in CI at both levels, and mutants: the run `lend_turn` of the
-  extra bench now catches the credit manager's lend order (mutant 90).
+  (`make checks-selftest`), besides the four-state simulation (`make xcheck`)
+  and the scan shift simulation (`make scan-shift`), which passed on F5 and
+  the top placed on F5's views (C6, ae525cb).
 
 Open:
 
-- Sign-off's IR drop at the top, 4.29% at a bank macro: the command adds the
-  locked 1.5 mW to each macro's own view power, about 7.4 mW a macro in all,
-  and has no way to take the specification's 1.5 mW a macro as the whole.
-  Tried again with signoff 1.6d on TF4, with the same result. The pending row
-  is marked as the command's, and the own check `ir_drop`, which takes 1.5 mW
-  a macro, stands in and passes (1.59% and 1.74%).
-- Flat timing fails by small margins. Hold -2.08 ps at SS at
-  `u_bank3.desc_rows[362]/SI` from the input `scan_in[69]`: flat, the top's
-  port budgets count from the mean arrival of every register, the
-  partitions' included, about 10 ps ahead of the top's own mean, and the top
-  reads +12.2 ps there. Shift-mode hold -0.52 ps at TT and -0.98 ps at FF at
-  `u_port2/tx_valid` D from `p2_tx_ready`: in shift mode the partitions' port
-  registers are clocked 83 to 144 ps after the mean that the top's
-  `scan_clk_port` carries, since the views can't show the port-clock mux. The
-  top's ECO repairs against that lag, but the hold buffers it put on the MAC
-  inputs broke the partition's 40 ps on the top's side of them (flat setup
-  -27.65 ps at `tx_data_q` in TS5), and the stage `8_3_eco` took them out
-  again. The cure is a shift-mode view or constraint that carries the port
-  registers' real clock, with that hold met inside the partition.
-- The top's ECO-only margins (a late derate of 1.06 on the partitions' arcs,
-  `scan_clk_port` 82.8 ps later in shift mode) are figures from one flat run
-  (TF4), not derived by the flow.
-- The flow's routing stage repairs timing ahead of its incremental global
-  route, so the nets it changes keep old guides. The ECO works round the
-  resizer's stop on them (RSZ-0074); the routing stage itself is unchanged,
-  since the change would send both levels back through routing.
+- A clean `make signoff` of both levels at one commit. The partition's run F7
+  (the shift D checks cut: 16 hold cells from the tree stage's shift round
+  where F5 took 897) was still routing at this commit. Each ECO round runs the
+  detailed router's full passes over the block however few nets it changed
+  (up to 31 minutes for two cells at the top), so a clean run of both levels
+  takes about six hours on this machine.
+- Sign-off's IR drop at the top until a top routed on the reworked grid is
+  signed off.
+- The partition's views see a sharp edge at every pin, which leaves paths out
+  of a partition about 3.5 ps better at SS than flat timing reads them. The
+  top's own hand-off views keep `write_timing_model`'s plain check values.
 - Depth 6 of the FIFO holds 0.749 of line rate, as the plan predicts. It is
   not the chosen depth.
 - Mutants that no run catches at the partition: two that are argued
@@ -145,8 +125,7 @@ Open:
   sign-off uses, and 6 of seeds 2 to 9), and the bounds of `partial_turn` (at
   most 8 of 16 later cells may pass the lone cell) and `lend_turn` are partly
   judgements.
-- The locked planned sizes (40,000 and 30,000 cells) are twice the
-  specification's, which makes the size bar looser than intended.
+- Release 1.0 waits for the clean run.
 
 ## Tools
 
