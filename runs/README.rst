@@ -435,6 +435,51 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
      - 3,786.2
      - 22,978 placed
 
+   * - F6
+     - lbs_port
+     - 4c78321 to cbae344
+     - 8_2_eco, stopped
+     - -35.8
+     - -460.0
+     - +20.6 SS, +4.5 FF
+     - 0
+     - 0 router violations
+     - 4,579.7 (cells only, route)
+     - 25,533 (route)
+   * - TF7
+     - murcia_lbs
+     - 4c78321 to b857238, on F5's views, earlier grid
+     - fill, netlist, SPEF, GDS
+     - +20.6
+     - 0.0
+     - +17.4 SS, +5.0 FF, +10.9 TT
+     - 0
+     - 0 router violations
+     - 3,764.0 (cells only)
+     - 22,469
+   * - TS7
+     - murcia_lbs
+     - 625bf83 and 77ada28, on TF7
+     - sign-off (OPEN: ir, earlier grid)
+     - +7.7
+     - 0.0
+     - +5.0 FF
+     - 
+     - 0 (outside stock classes)
+     - 3,786.4
+     - 
+   * - F7
+     - lbs_port
+     - 77ada28
+     - routing, running at the last commit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Records
 -------
 
@@ -444,9 +489,11 @@ Records
   abstract's clock-tree arcs and the placement density.
 - ``lbs_port_route.rst``: the partition's clock trees, routing, ECO, GDS and sign-off (R1, R2,
   E1, E2, F1, S1, the rebuilt partition R3, E3, F2, S2, S3, F3 with S4 and S5, F4 with S6
-  and S7, and F5 with S8).
+  and S7, F5 with S8, F6 stopped in its ECO, and F7).
 - ``murcia_lbs_route.rst``: the top's clock tree, routing, GDS, sign-off and the project's own
   checks (C1, C2, TR1, TS1, C3, TR2, TS2, the top on the rebuilt partition C4, TR3, TF3,
   TS3, on the signed-off partition C5, TR4, TF4, TS4, flat timing with one joined SPEF, and on
-  F5 C6, TR5, TF5, TS5, TF6 and TS6).
+  F5 C6, TR5, TF5, TS5, TF6, TS6, TF7 and TS7).
+- ``murcia_lbs_ir.rst``: the top's grid under the sign-off command's IR charge, three attempts
+  judged on the placed top.
 - ``bench.rst``: the bench's throughput miss in ``test=mix`` and the room limit that cured it.

@@ -711,3 +711,43 @@ shift SS            +614.70       +8.44
 shift TT            +735.80       +10.37
 shift FF            +805.19       +5.03 (TF6: -0.98 at ``u_port2/tx_valid`` D)
 =================== ============= ============================================================
+
+Run TS7, sign-off of TF7
+------------------------
+
+``signoff run signoff/murcia_lbs.toml --record -j 8`` on TF7 at 77ada28 (32 minutes, with the
+partition's run F7 beside it on the machine)::
+
+   SIGNOFF OPEN murcia_lbs (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+===== ====== ============ =========== ==========================================================
+Mode  Corner Setup (ps)   Hold (ps)   Shift-mode scan_clk_port latency (ps)
+===== ====== ============ =========== ==========================================================
+func  SS     +7.7         +12.5
+func  TT                  +10.9
+func  FF                  +5.0
+shift SS                  +11.3       600.8 to 604.4 (the top registers' mean about 515)
+shift TT                  +10.9       428.9 to 431.9
+shift FF                  +5.0        334.4 to 337.1 (the top registers' mean about 285)
+===== ====== ============ =========== ==========================================================
+
+The exceptions check lists the cut D checks of the shift SDC as a false path inside one clock for
+the project to prove; the proof and the assertion are in the design plan, section Clocks, modes
+and resets. The ir row reads TS6's figures, since TF7 has the earlier grid (4.30% and 2.62%).
+The own checks on F5 and TF7 (``make checks`` at 77ada28) pass: hold buffers 7.45% and 2.81%,
+SLVT 0.32% and 0.17%, core_clk skew 49.2 ps in the partition and 66.1 ps across the hierarchy at
+SS, insertion 538.6 ps, IR drop at 1.5 mW a macro 1.59% and 1.74% at the top, floorplan targets,
+SPEF annotation and flat timing.
+
+======================================= ============== =====================================
+Figure                                  TF6 / TS6      TF7 / TS7
+======================================= ============== =====================================
+worst setup at SS (sign-off)            +10.5          +7.7
+worst hold at FF (sign-off)             +5.0 ps        +5.0 ps
+shift-mode port-register clock          top mean       core_clk pin plus measured insertion
+ECO-only margins                        1.06, 82.8 ps  none
+flat setup at SS                        +0.20 ps       +3.93 ps
+flat hold, worst                        -2.08 ps       +4.90 ps (func FF)
+top hold buffers                        2.80%          2.81%
+sign-off verdict                        OPEN (ir)      OPEN (ir, earlier grid)
+======================================= ============== =====================================

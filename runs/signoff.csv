@@ -32,16 +32,16 @@ murcia_lbs,bench_light_latency_ns,49.07
 murcia_lbs,bench_mix_gbps,127.97
 murcia_lbs,bench_order_gbps,128.09
 murcia_lbs,bench_perm_gbps,127.89
-murcia_lbs,cell_area_um2,3786.18
+murcia_lbs,cell_area_um2,3786.4
 murcia_lbs,core_area_um2,72167.3
 murcia_lbs,die_area_um2,73872.8
-murcia_lbs,excepted_endpoints,336
-murcia_lbs,exceptions,14
-murcia_lbs,hold_slack_ns,0.005026
+murcia_lbs,excepted_endpoints,5608
+murcia_lbs,exceptions,15
+murcia_lbs,hold_slack_ns,0.005025
 murcia_lbs,max_delays_ns,0.941
 murcia_lbs,period_ns,0.941
-murcia_lbs,power_mw,235.356
-murcia_lbs,setup_slack_ns,0.010508
+murcia_lbs,power_mw,235.359
+murcia_lbs,setup_slack_ns,0.007711
 murcia_lbs,synth_cells,15462
-murcia_lbs,timed_endpoints,26562
-murcia_lbs,wire_length_um,480313
+murcia_lbs,timed_endpoints,21290
+murcia_lbs,wire_length_um,480338

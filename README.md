@@ -14,7 +14,7 @@ each level's boundary is in
 
 <img src="runs/murcia_lbs_route.png" width="420" alt="routed murcia_lbs">
 
-Routed `murcia_lbs`: the four partitions in a row along the north edge, the
+Routed `murcia_lbs` (TF7): the four partitions in a row along the north edge, the
 bank strip with its eight macros along the south edge.
 
 ## Targets and results
