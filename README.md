@@ -106,7 +106,8 @@ Open:
 
 - A clean `make signoff` of both levels at one commit. The partition's run F7
   (the shift D checks cut: 16 hold cells from the tree stage's shift round
-  where F5 took 897) was still routing at this commit. Each ECO round runs the
+  where F5 took 897, and 5.51% of hold buffers after routing against 6.97%) was
+  in its ECO stage at this commit. Each ECO round runs the
   detailed router's full passes over the block however few nets it changed
   (up to 31 minutes for two cells at the top), so a clean run of both levels
   takes about six hours on this machine.
