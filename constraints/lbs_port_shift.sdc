@@ -26,7 +26,10 @@ if {[llength [info commands ::sta::pin_sim_logic_value]]} {
             lappend deselected [get_pins -of_objects $flop -filter "lib_pin_name == D"]
         }
     }
-    set_false_path -to $deselected ;# SE held at 1: the scan mux passes SI, never D
+    # Before the scan stage the netlist has no scan flop.
+    if {[llength $deselected]} {
+        set_false_path -to $deselected ;# SE held at 1: the scan mux passes SI, never D
+    }
 }
 
 # PORTS

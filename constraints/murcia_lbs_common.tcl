@@ -98,11 +98,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) in $corners} {
         set corners [list $::env(SIGNOFF_CORNER)]
     }
+    # Without the views there (an early run names the partition by its pins alone), nothing is
+    # shortened.
     set ratios {}
     foreach corner $corners {
         set report $views/lbs_port_${corner}_early.rpt
+        if {![file exists $views/lbs_port_${corner}.lib]} {
+            continue
+        }
         if {![file readable $report]} {
-            error "murcia_lbs constraints: no $report"
+            error "murcia_lbs constraints: no $report beside the view"
         }
         set in [open $report r]
         if {![regexp {^lbs_port_\S+ early (\S+)$} [string trim [read $in]] -> ratio]} {
@@ -111,5 +116,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         close $in
         lappend ratios $ratio
     }
-    set block_early [expr {0.95 * [tcl::mathfunc::min {*}$ratios]}]
+    if {[llength $ratios]} {
+        set block_early [expr {0.95 * [tcl::mathfunc::min {*}$ratios]}]
+    }
 }
