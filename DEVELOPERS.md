@@ -47,15 +47,20 @@ The partition's tree stage moves every register that the tree builder hung on
 a net one level above the leaves onto the nearest leaf buffer's net
 (`flow/clock_leaves.tcl`) before its timing repair. At the top, a last stage,
 `8_3_eco`, takes out hold buffers that put a MAC input past the partition's
-40 ps on the top's side (`flow/eco_port_budget.tcl`), and the ECO rounds alone
-(`ECO_MODE` set) time the partitions' arcs with a late derate of 1.06, the
-boundary gap that flat timing showed; sign-off, the hand-off SDC and the other
-stages never see it (`flow/murcia_lbs.cfg.tcl`).
+40 ps on the top's side (`flow/eco_port_budget.tcl`).
 
-In shift mode the top clocks each partition's `port_clk` pin at the arrival at
-its `core_clk` pin plus the port registers' insertion from there, which the
-abstract stage writes to `build/lbs_port_views/lbs_port_shift_clock.rpt` for
-each corner.
+The abstract stage writes beside the partition's views, for each corner, the
+port registers' shift-mode insertion from the `core_clk` pin
+(`lbs_port_shift_clock.rpt`), from which the top's shift SDC clocks
+`scan_clk_port`, and the outputs' early-to-late ratio
+(`lbs_port_CORNER_early.rpt`), which the top's constraints take as the early
+derate on the partitions. It also measures every setup and hold value of the
+partition's inputs again with the derates, which takes about four minutes a
+corner. The top's SDCs read these files from `VIEWS_DIR`, and at sign-off from
+`build/lbs_port_views`.
+
+A stage's `.sum` records its inputs by their paths under the build folder, so
+`BUILD` pointed at another folder sends every stage round again.
 
 ## Sign-off
 
