@@ -37,9 +37,12 @@ foreach path [list $cfg(sdc) [file join [file dirname $cfg(sdc)] ${design}_commo
         lappend lines $line
     }
     close $in
-    set out [open $sdc_dir/[file tail $path] w]
+    # The corners' sessions run side by side and write the same text, each through a file of its
+    # own that it then renames, so that none reads a half-written copy.
+    set out [open $sdc_dir/[file tail $path].$view.tmp w]
     puts -nonewline $out [join $lines \n]
     close $out
+    file rename -force $sdc_dir/[file tail $path].$view.tmp $sdc_dir/[file tail $path]
 }
 if {!$removed} {
     error "the partition's constraints hold no set_driving_cell, so the views would be made from them unchanged"

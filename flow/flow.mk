@@ -114,14 +114,16 @@ check-floorplan: $(LBS_PORT)/2_floorplan.odb $(LBS_PORT)/5_place.odb
 	@echo "check-floorplan: the bad case fails as expected"
 
 # CLOCK TREE, ROUTING AND FINISH
-# These stages take eight threads. The ECO runs one mode a session: shift-mode hold after the tree,
+# These stages take twelve threads: they run alone on the machine's fifteen cores, and the detailed
+# router's passes are most of a run's time. The ECO runs one mode a session: shift-mode hold after the tree,
 # since the test-mode mux puts the whole port tree behind the core root there, and both modes on
 # the routed database.
-LBS_PORT_ROUTE_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads 8 -no_init -exit
+LBS_PORT_ROUTE_THREADS  := 12
+LBS_PORT_ROUTE_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads $(LBS_PORT_ROUTE_THREADS) -no_init -exit
 lbs_port_eco = BUILD_DIR=$(LBS_PORT) ECO_MODE=$(1) ECO_SOURCE=$(2) ECO_TARGET=$(3) $(4) flow/eco.tcl
 
-# The routed ECO reruns detailed routing over the whole block, so it takes eight threads.
-LBS_PORT_ECO_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads 8 -no_init -exit
+# The routed ECO reruns detailed routing over the whole block, so it takes the same twelve threads.
+LBS_PORT_ECO_OPENROAD := $(LBS_PORT_ROUTE_OPENROAD)
 
 .PHONY: cts-lbs_port route-lbs_port eco-lbs_port final-lbs_port
 

@@ -1,21 +1,80 @@
 #!/usr/bin/env bash
-# Every part runs, and the script fails at the end if any part failed.
+# Both levels from the sources to sign-off. Every part runs, and the script fails at the end if any
+# part failed. Parts that read nothing the running flow writes go beside it: the four-state check
+# and the partition's sign-off beside the top's flow, the top's sign-off beside the own checks and
+# the scan shift. Only one make with stage prerequisites runs at a time, since each such make
+# rewrites the stages' checksum files. Each part's output goes to BUILD/logs/PART.log.
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 build=${BUILD:-build}
+logs=$build/logs
+mkdir -p "$logs"
 failed=""
 
-make final-lbs_port final-murcia_lbs handoff THREADS="$threads" || failed="$failed flow"
-signoff run signoff/lbs_port.toml -j "$threads" --out "$build/signoff/lbs_port" || failed="$failed lbs_port"
-signoff run signoff/murcia_lbs.toml -j "$threads" --out "$build/signoff/murcia_lbs" || failed="$failed murcia_lbs"
-make checks || failed="$failed checks"
-make checks-selftest || failed="$failed checks-selftest"
-make xcheck || failed="$failed xcheck"
-make scan-shift || failed="$failed scan-shift"
+stamp() { date -u '+%H:%M:%S'; }
+
+# part NAME COMMAND...: runs COMMAND with its output in logs/NAME.log and a line at its start and
+# end; the exit status is the command's.
+part() {
+    local name=$1 start status
+    shift
+    start=$(date +%s)
+    echo "signoff: $(stamp) $name started"
+    "$@" > "$logs/$name.log" 2>&1
+    status=$?
+    if [ $status -eq 0 ]; then
+        echo "signoff: $(stamp) $name passed in $(( $(date +%s) - start )) s"
+    else
+        echo "signoff: $(stamp) $name failed in $(( $(date +%s) - start )) s, see $logs/$name.log"
+        tail -20 "$logs/$name.log"
+    fi
+    return $status
+}
+
+# Background parts: NAME and PID pairs, collected by collect.
+background=()
+start_part() {
+    local name=$1
+    part "$@" &
+    background+=("$name" "$!")
+}
+collect() {
+    local i
+    for (( i = 0; i < ${#background[@]}; i += 2 )); do
+        wait "${background[i+1]}" || failed="$failed ${background[i]}"
+    done
+    background=()
+}
+
+# The flows' own stage lines go to the terminal and to logs/flow.log.
+flow() {
+    echo "signoff: $(stamp) flow $* started"
+    make "$@" THREADS="$threads" 2>&1 | tee -a "$logs/flow.log"
+    local status=${PIPESTATUS[0]}
+    echo "signoff: $(stamp) flow $* ended with status $status"
+    return $status
+}
+
+start_part xcheck make xcheck
+if flow final-lbs_port; then
+    start_part signoff_lbs_port signoff run signoff/lbs_port.toml -j 4 --out "$build/signoff/lbs_port"
+    if flow final-murcia_lbs handoff; then
+        start_part signoff_murcia_lbs signoff run signoff/murcia_lbs.toml -j "$threads" --out "$build/signoff/murcia_lbs"
+        start_part checks make checks CHECK_JOBS=3
+        part scan_shift make scan-shift || failed="$failed scan-shift"
+        collect
+        part checks_selftest make checks-selftest || failed="$failed checks-selftest"
+    else
+        failed="$failed flow"
+    fi
+else
+    failed="$failed flow"
+fi
+collect
 
 if [ -n "$failed" ]; then
-    echo "signoff: failed:$failed"
+    echo "signoff: $(stamp) failed:$failed"
     exit 1
 fi
-echo "signoff: every part passed"
+echo "signoff: $(stamp) every part passed"

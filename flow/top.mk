@@ -68,17 +68,18 @@ endef
 top-always:
 
 # PARTITION ABSTRACT
-# One session for the LEF and one for each corner's Liberty.
+# One session for the LEF and one for each corner's Liberty, the four side by side.
 $(TOP_VIEWS)/abstract.sum: $(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) flow/abstract.tcl flow/clock_taps.tcl flow/common.tcl flow/lbs_port.cfg.tcl \
                            constraints/lbs_port_func.sdc constraints/lbs_port_common.tcl top-always
 	$(call top_sum,,$(ABSTRACT_CLOCKS))
 
 $(TOP_VIEWS)/lbs_port.lef: $(TOP_VIEWS)/abstract.sum
-	$(call top_stage,0_abstract,for view in lef SS TT FF; do \
-	    echo "view $$view"; \
+	$(call top_stage,0_abstract,pids=""; for view in lef SS TT FF; do \
 	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_SPEF=$(ABSTRACT_SPEF) ABSTRACT_CLOCKS=$(ABSTRACT_CLOCKS) ABSTRACT_VIEW=$$view VIEWS_DIR=$(TOP_VIEWS) \
-	        $(TOP_OPENROAD) flow/abstract.tcl || exit 1; \
-	done)
+	        $(TOP_OPENROAD) flow/abstract.tcl > $(TOP_LOGS)/0_abstract_$$view.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for view in lef SS TT FF; do echo "view $$view"; cat $(TOP_LOGS)/0_abstract_$$view.log; done; \
+	[ $$failed = 0 ])
 	@if [ "$(ABSTRACT_CLOCKS)" = propagated ]; then \
 	    cat $(TOP_VIEWS)/lbs_port_SS_clock.rpt $(TOP_VIEWS)/lbs_port_TT_clock.rpt $(TOP_VIEWS)/lbs_port_FF_clock.rpt \
 	        > $(TOP_VIEWS)/lbs_port_clock.rpt; \
@@ -159,8 +160,8 @@ check-shift-murcia_lbs: $(TOP)/5_1_gpl.odb
 
 # CLOCK TREE, ROUTING, ECO AND FINISH
 # Shared with the partition but for the tree, which at the top is hung on the partitions' latency.
-# These stages take eight threads.
-TOP_ROUTE_THREADS  := 8
+# These stages take twelve threads: the partition's sign-off, at four, is all that runs beside them.
+TOP_ROUTE_THREADS  := 12
 TOP_ROUTE_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit
 top_eco = $(TOP_ENV) ECO_MODE=$(1) ECO_SOURCE=$(2) ECO_TARGET=$(3) $(TOP_ROUTE_OPENROAD) $(TOP_SHARED)/eco.tcl
 

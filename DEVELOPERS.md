@@ -31,8 +31,11 @@ and synthesizes the top under `build/ci`, and leaves the finished views alone.
 ## Threads
 
 The thread count of every stage is fixed in `flow/flow.mk` and `flow/top.mk`,
-so that a stage repeats exactly. The partition takes eight threads in every
-stage. The top takes four up to placement and eight from its clock tree on.
+so that a stage repeats exactly. The partition takes eight threads up to
+placement and twelve from its clock tree on; the top takes four up to placement
+and twelve from its clock tree on. One level's routing stages run alone on the
+fifteen cores, with at most the other level's four-thread sign-off beside them.
+The abstract stage runs its four sessions side by side at four threads each.
 
 ## ECO
 
