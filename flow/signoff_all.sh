@@ -8,6 +8,11 @@ set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 build=${BUILD:-build}
+
+# With SIGNOFF_RECORD=1 both sign-off runs write their figures to runs/signoff.csv, which is then
+# committed. Without it the runs compare their figures with that file.
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
 logs=$build/logs
 mkdir -p "$logs"
 failed=""
@@ -39,6 +44,17 @@ start_part() {
     part "$@" &
     background+=("$name" "$!")
 }
+wait_part() {
+    local i kept=()
+    for (( i = 0; i < ${#background[@]}; i += 2 )); do
+        if [ "${background[i]}" = "$1" ]; then
+            wait "${background[i+1]}" || failed="$failed ${background[i]}"
+        else
+            kept+=("${background[i]}" "${background[i+1]}")
+        fi
+    done
+    background=("${kept[@]}")
+}
 collect() {
     local i
     for (( i = 0; i < ${#background[@]}; i += 2 )); do
@@ -58,10 +74,12 @@ flow() {
 
 start_part xcheck make xcheck
 if flow final-lbs_port; then
-    start_part signoff_lbs_port signoff run signoff/lbs_port.toml -j 4 --out "$build/signoff/lbs_port"
+    start_part signoff_lbs_port signoff run signoff/lbs_port.toml "${record[@]}" -j 4 --out "$build/signoff/lbs_port"
     if flow final-murcia_lbs handoff; then
-        start_part signoff_murcia_lbs signoff run signoff/murcia_lbs.toml -j "$threads" --out "$build/signoff/murcia_lbs"
         start_part checks make checks CHECK_JOBS=3
+        # Two recording runs must not write runs/signoff.csv at once.
+        [ ${#record[@]} -gt 0 ] && wait_part signoff_lbs_port
+        start_part signoff_murcia_lbs signoff run signoff/murcia_lbs.toml "${record[@]}" -j "$threads" --out "$build/signoff/murcia_lbs"
         part scan_shift make scan-shift || failed="$failed scan-shift"
         collect
         part checks_selftest make checks-selftest || failed="$failed checks-selftest"
