@@ -13,6 +13,36 @@ module murcia_lbs_tb;
   localparam int  ACK_CYCLES = 20;           // synchronizer and 16-cycle access
   localparam int  ACK_FALL_CYCLES = 8;
   localparam int  MAX_ERRORS = 30;
+  localparam int  ACK_TIMEOUT_CYCLES = 64;   // reg_ack wait before the access counts as hung
+  localparam int  TX_FLUSH_CELLS = 7;        // 3 buffer slots, 12 FIFO beats and the tx register
+  localparam int  HOLD_LONG_CYCLES = 500;
+  localparam real LATIN_WARMUP_NS = 4000.0;  // steady window for the Latin pattern
+  localparam real LATIN_WINDOW_NS = 8000.0;
+  localparam int  SEQ_WRAPS_MIN = 32;
+  localparam real SCAN_PERIOD = 10.0;        // 100 MHz shift clock
+  localparam int  TEST_RESET_CYCLES = 16;    // twice the minimum reset length
+  localparam int  TEST_READY_CYCLES = 16;    // reset release to rx_ready on scan_clk
+  localparam int  TEST_CELLS = 32;           // cells offered per port in test mode
+  localparam int  HOT_PCT = 50;              // share of every source's cells for the hot output
+  localparam real HOT_WARMUP_NS = 400.0;
+  localparam real HOT_WINDOW_NS = 1500.0;
+  localparam real HOT_HOLD_NS = 1000.0;
+  localparam real HOT_QUIET_NS = 400.0;      // end of the hold-off without an rx beat
+  localparam real REUSE_NS = 5000.0;
+  localparam int  PULSE_ON_MAX = 12;         // tx_ready pulses, port cycles
+  localparam int  PULSE_OFF_MAX = 8;
+  localparam int  DISCARD_CELLS = 22;        // cells parked in one pool before its port reset
+  localparam int  DISCARD_CYCLES = 12;       // core cycles of that reset
+  localparam int  FLUSH_CYCLES = 80;         // long enough to discard a full pool
+  localparam int  DRAIN_HOLDS = 12;          // hold-offs of the queue that drains while it fills
+  localparam int  PARK_CELLS = 36;           // enough to fill a queue and back up the ingress
+  localparam int  LATER_CELLS = 16;          // cells queued behind the lone partial frame
+  localparam int  LATER_PASS_MAX = 8;        // later cells that may leave before it
+  localparam real LEND_WARMUP_NS = 1000.0;   // three sources load the output, plus 0 to 500 ns
+  localparam real LEND_SETTLE_NS = 400.0;
+  localparam real LEND_WINDOW_NS = 1000.0;
+  localparam real LEND_PAUSE_NS = 300.0;
+  localparam real LEND_SURPLUS_MAX = 8.0;    // cells the late source may hold beyond the fewest
 
   localparam int SRC_IDLE = 0;
   localparam int SRC_FULL = 1;
@@ -24,10 +54,13 @@ module murcia_lbs_tb;
   localparam int DEST_LATIN3 = 2;
   localparam int DEST_RANDOM = 3;
   localparam int DEST_MIX = 4;
+  localparam int DEST_HOT = 5;
+  localparam int DEST_SCRIPT = 6;
 
   localparam int SINK_ALWAYS = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_OFF = 2;
+  localparam int SINK_PULSE = 3;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_SCRATCH = 12'h001;
@@ -35,6 +68,7 @@ module murcia_lbs_tb;
   localparam logic [31:0] ID_VALUE = 32'h4C42_5301;
 
   // RUN CONTROL
+  string  test_list;                 // +test: names separated by commas, run in turn
   string  test_name;
   int     seed;
   real    core_period;
@@ -43,16 +77,23 @@ module murcia_lbs_tb;
   string  first_error = "";
   bit     judge;
   real    watchdog_ns;
+  real    watchdog_end = 30001.0;
   real    warmup_ns;
   real    window_ns;
   real    port_override;
-  string  inject;                    // bench self-test: data, skip, side, tag, rate, reg
+  string  inject;                    // bench self-test: the bad input to apply
+  bit     test_clocking = 1'b0;      // shift-mode clocking: scan_clk on the core tree
+  bit     scan_steps = 1'b0;         // ports worked on scan_clk
+  logic   test_mode_pin = 1'b0;
+  int     skip_flow;                 // flow that +inject=skip breaks, or -1 for every flow of port 2
 
   // CLOCKS AND RESETS
   logic core_clk;
   logic scan_clk;
   logic port_clk [4];
-  real  port_half [4];
+  real  port_half [4];               // port cycle of the bench
+  real  port_clock_half [4];         // port clock pins
+  longint port_clock_cycles [4] = '{default: 0};
   logic core_rst_n;
   logic port_rst_n [4];
   real  core_ta;
@@ -88,6 +129,7 @@ module murcia_lbs_tb;
   int          dest_mode [4];
   int          dest_fixed [4];
   int          dest_minor [4];
+  int          dest_script [4][$];       // destinations of the next cells, in order
   int          pause_pct [4];
   int          gap_min [4];
   int          gap_max [4];
@@ -115,6 +157,8 @@ module murcia_lbs_tb;
   logic [1:0]  sink_src [4];
   logic [31:0] sink_seq [4];
   logic [9:0]  sink_tag [4];
+  bit          pulse_on [4] = '{default: 1'b0};
+  int          pulse_left [4] = '{default: 0};
 
   // SCOREBOARD
   logic [31:0] flow_head [16];
@@ -126,6 +170,7 @@ module murcia_lbs_tb;
   real         sb_t0 [16][RING];
   real         sb_t3 [16][RING];
   longint      sb_mark [16][RING];
+  longint      sb_rank [16][RING];
 
   // COUNTS
   // Values that other processes change are initialised at their declarations. Verilator
@@ -146,6 +191,15 @@ module murcia_lbs_tb;
   real    last_lat0 [4];
   bit     lat_check;
   real    lat_max = 0.0;
+  longint flow_sent [16];
+  bit     first_seen [16];
+  real    first_lat0 [16];
+  longint rx_blocked [4] = '{default: 0};    // port cycles with a beat offered and rx_ready low
+  longint ready_cycles [4] = '{default: 0};  // port cycles with tx_ready high
+  longint arrivals [4] = '{default: 0};      // cells taken whole for each output
+  longint newest [4] = '{default: -1};       // highest arrival rank delivered
+  longint overtake_max [4] = '{default: 0};
+  longint reset_edges [4] = '{default: 0};   // core_clk edges seen while the port reset is low
 
   // RATE WINDOW
   real    win_t0;
@@ -153,6 +207,8 @@ module murcia_lbs_tb;
   longint win_tx [4];
   longint win_rx [4];
   longint win_low [4];
+  longint win_blocked [4];
+  longint win_ready [4];
   longint win_from [4][4];
   real    rate_tx [4];
   real    rate_rx [4];
@@ -171,7 +227,7 @@ module murcia_lbs_tb;
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .scan_clk    (scan_clk),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode_pin),
     .scan_en     (1'b0),
     .scan_in     (76'd0),
     .scan_out    (scan_out),
@@ -238,8 +294,6 @@ module murcia_lbs_tb;
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", longint'($realtime / core_period));
-    $display("INFO cells sent %0d, delivered %0d, lost at resets %0d, cut %0d", cells_sent,
-             cells_delivered, cells_lost, cnt_cut_total);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -249,7 +303,8 @@ module murcia_lbs_tb;
 
   initial begin : watchdog
     #1.0;
-    #(watchdog_ns);
+    while ($realtime < watchdog_end)
+      #(watchdog_end - $realtime);
     error($sformatf("watchdog: %s did not finish within %0.0f ns", test_name, watchdog_ns));
     $display("BENCH FAIL %s", first_error);
     $finish;
@@ -352,6 +407,14 @@ module murcia_lbs_tb;
         hash = mix64(64'((count / 16) * 4 + p) ^ run_salt);
         dest = (int'(count % 16) == int'(hash[3:0])) ? dest_minor[p] : dest_fixed[p];
       end
+      DEST_SCRIPT:
+        dest = dest_script[p].pop_front();
+      DEST_HOT: begin
+        if (percent(p) < HOT_PCT)
+          dest = dest_fixed[p];
+        else
+          dest = (dest_fixed[p] + 1 + int'(draw(p) % 64'd3)) % 4;
+      end
       default:
         dest = dest_fixed[p];
     endcase
@@ -396,6 +459,10 @@ module murcia_lbs_tb;
         if (!sb_lose[f][place(seq)] && !sb_cut[f][place(seq)])
           count++;
     return count;
+  endfunction
+
+  function automatic logic [31:0] in_flight(input int f);
+    return flow_tail[f] - flow_head[f];
   endfunction
 
   // RX SIDE
@@ -446,7 +513,10 @@ module murcia_lbs_tb;
       sb_whole[f][i] = 1'b1;
       sb_t3[f][i] = edge_t;
       sb_mark[f][i] = rx_beats[p];
+      sb_rank[f][i] = arrivals[cell_dest[p]];
+      arrivals[cell_dest[p]]++;
       cells_sent++;
+      flow_sent[f]++;
       if (sb_cut[f][i]) begin
         cnt_cut[p]++;
         cnt_cut_total++;
@@ -461,7 +531,7 @@ module murcia_lbs_tb;
   endtask
 
   function automatic bit want_cell(input int p);
-    if (src_stop)
+    if (src_stop || (dest_mode[p] == DEST_SCRIPT && dest_script[p].size() == 0))
       return 1'b0;
     case (src_mode[p])
       SRC_FULL:
@@ -533,7 +603,7 @@ module murcia_lbs_tb;
     end
     cell_dest[p] = 2'(pick_dest(p));
     f = p * 4 + int'(cell_dest[p]);
-    if (inject == "skip" && p == 2 && next_seq[f] == 32'd40) begin
+    if (inject == "skip" && (skip_flow < 0 ? p == 2 : f == skip_flow) && next_seq[f] == 32'd40) begin
       flow_tail[f] = flow_tail[f] + 1;
       sb_whole[f][place(next_seq[f])] = 1'b1;
       sb_lose[f][place(next_seq[f])] = 1'b0;
@@ -626,6 +696,14 @@ module murcia_lbs_tb;
           error($sformatf("port %0d cell %0d->%0d seq %0d took %0.2f ns from rx beat 3", d, src, d,
                           seq, latency));
       end
+      if (!first_seen[f]) begin
+        first_seen[f] = 1'b1;
+        first_lat0[f] = edge_t - sb_t0[f][i];
+      end
+      if (sb_rank[f][i] > newest[d])
+        newest[d] = sb_rank[f][i];
+      else if (newest[d] - sb_rank[f][i] > overtake_max[d])
+        overtake_max[d] = newest[d] - sb_rank[f][i];
     end
     tx_cell_starts[d]++;
     cells_from[d][src]++;
@@ -660,6 +738,14 @@ module murcia_lbs_tb;
         tx_ready[d] = percent(4) < sink_pct[d];
       SINK_OFF:
         tx_ready[d] = 1'b0;
+      SINK_PULSE: begin
+        if (pulse_left[d] == 0) begin
+          pulse_on[d] = !pulse_on[d];
+          pulse_left[d] = 1 + int'(draw(4) % 64'(pulse_on[d] ? PULSE_ON_MAX : PULSE_OFF_MAX));
+        end
+        pulse_left[d]--;
+        tx_ready[d] = pulse_on[d];
+      end
       default:
         tx_ready[d] = 1'b1;
     endcase
@@ -698,6 +784,10 @@ module murcia_lbs_tb;
       pin_checks(p, tx_taken, now);
       if (!rx_ready_w[p])
         rx_low_cycles[p]++;
+      if (rx_valid[p] && !rx_ready_seen[p])
+        rx_blocked[p]++;
+      if (tx_ready[p])
+        ready_cycles[p]++;
     end
     rx_ready_seen[p] = rx_ready_w[p];
     tx_valid_seen[p] = tx_valid_w[p];
@@ -709,31 +799,51 @@ module murcia_lbs_tb;
 
   // Inputs change and outputs are sampled on the falling edge, half a cycle from every
   // rising edge, so no input races the DUT's flops in RTL or in a zero-delay netlist.
+  // In shift-mode clocking every port works on the falling edge of scan_clk while the
+  // port clocks keep running, so a port tree that still takes port_clk is seen.
   for (genvar p = 0; p < 4; p++) begin : g_port
     initial begin
       port_clk[p] = 1'b0;
       #(0.05 + 0.23 * p);
       forever begin
-        #(port_half[p]);
+        #(port_clock_half[p]);
         port_clk[p] = ~port_clk[p];
       end
     end
 
+    always @(posedge port_clk[p])
+      port_clock_cycles[p]++;
+
     always @(negedge port_clk[p])
-      port_step(p);
+      if (!scan_steps)
+        port_step(p);
+
+    always @(negedge scan_clk)
+      if (scan_steps)
+        port_step(p);
   end
 
+  // core_clk is held low in shift-mode clocking, and scan_clk at other times.
   initial begin : core_clock
     core_clk = 1'b0;
     #0.02;
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      core_clk = test_clocking ? 1'b0 : ~core_clk;
+    end
+  end
+
+  initial begin : scan_clock
+    scan_clk = 1'b0;
+    #0.07;
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = test_clocking ? ~scan_clk : 1'b0;
     end
   end
 
   // REGISTER PORT RULES
-  always @(negedge core_clk) begin
+  task automatic register_rules();
     if (judge) begin
       if (ack_seen && reg_ack && reg_rdata !== rdata_seen)
         error($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata_seen, reg_rdata));
@@ -742,9 +852,22 @@ module murcia_lbs_tb;
     end
     ack_seen = reg_ack;
     rdata_seen = reg_rdata;
-  end
+  endtask
+
+  always @(negedge core_clk)
+    register_rules();
+
+  always @(negedge scan_clk)
+    if (test_clocking)
+      register_rules();
 
   // RESETS
+  for (genvar p = 0; p < 4; p++) begin : g_reset_edges
+    always @(posedge core_clk)
+      if (!port_rst_n[p])
+        reset_edges[p]++;
+  end
+
   function automatic real min_reset_ns();
     real longest;
     longest = 0.0;
@@ -791,6 +914,7 @@ module murcia_lbs_tb;
 
   // The bench starts judging once the initial reset has acted on every flop.
   task automatic start(input real length, input bit hold_port3);
+    watchdog_end = $realtime + 1.0 + watchdog_ns;
     #(length + 1.0);
     core_rst_n = 1'b1;
     core_td = $realtime;
@@ -829,7 +953,7 @@ module murcia_lbs_tb;
   endtask
 
   task automatic wait_core(input int cycles);
-    repeat (cycles) @(posedge core_clk);
+    repeat (cycles) @(posedge core_clk or posedge scan_clk);
   endtask
 
   function automatic bit quiet();
@@ -896,6 +1020,8 @@ module murcia_lbs_tb;
       win_tx[p] = tx_beats[p];
       win_rx[p] = rx_beats[p];
       win_low[p] = rx_low_cycles[p];
+      win_blocked[p] = rx_blocked[p];
+      win_ready[p] = ready_cycles[p];
       win_to[p] = cnt_to[p];
       for (int s = 0; s < 4; s++)
         win_from[p][s] = cells_from[p][s];
@@ -909,6 +1035,8 @@ module murcia_lbs_tb;
       rate_rx[p] = real'(rx_beats[p] - win_rx[p]) * 128.0 / (win_t1 - win_t0);
       rate_to[p] = real'(cnt_to[p] - win_to[p]) * 512.0 / (win_t1 - win_t0);
       win_low[p] = rx_low_cycles[p] - win_low[p];
+      win_blocked[p] = rx_blocked[p] - win_blocked[p];
+      win_ready[p] = ready_cycles[p] - win_ready[p];
       for (int s = 0; s < 4; s++)
         win_from[p][s] = cells_from[p][s] - win_from[p][s];
     end
@@ -936,11 +1064,11 @@ module murcia_lbs_tb;
     real limit;
     real began;
     began = $realtime;
-    limit = $realtime + 60.0;
+    limit = $realtime + real'(ACK_TIMEOUT_CYCLES) * core_period;
     while (reg_ack !== level) begin
       #0.173;
       if (!core_rst_n || $realtime - core_td < 40.0)
-        limit = $realtime + 60.0;
+        limit = $realtime + real'(ACK_TIMEOUT_CYCLES) * core_period;
       if ($realtime > limit) begin
         error($sformatf("reg_ack stayed %0b for %0.1f ns", !level, $realtime - began));
         return;
@@ -1542,13 +1670,861 @@ module murcia_lbs_tb;
     final_check();
   endtask
 
-  // MAIN
-  initial begin : main
+  // Three sources overload one output and stop, and the lent credits they still hold stay
+  // with them. A lone flow from the fourth source must then start on its reserved credits
+  // and borrow enough of what is left to cover its loop.
+  task automatic stranded_round(input int dest, input int late, output real rate);
+    real bound;
+    int  f;
+    f = late * 4 + dest;
+    for (int p = 0; p < 4; p++)
+      if (p != late)
+        traffic(p, SRC_FULL, DEST_FIXED, dest);
+    wait_ns(300.0);
+    window_open();
+    wait_ns(1000.0 + real'(draw(4) % 64'd500));
+    window_close();
+    $display("INFO burst to port %0d: cells from sources 0 to 3: %0d %0d %0d %0d", dest,
+             win_from[dest][0], win_from[dest][1], win_from[dest][2], win_from[dest][3]);
+    for (int p = 0; p < 4; p++)
+      if (p != late && win_from[dest][p] == 0)
+        error($sformatf("burst to port %0d: source %0d delivered nothing", dest, p));
+    drain(2000.0);
+    final_check();
+    idle_all();
+    resume();
+
+    // lone flow on an empty fabric
+    first_seen[f] = 1'b0;
+    traffic(late, SRC_FULL, DEST_FIXED, dest);
+    if (inject == "late")
+      sink_mode[dest] = SINK_OFF;
+    window_open();
+    while (!first_seen[f] && $realtime < win_t0 + 1000.0) begin
+      #1.0;
+      if ($realtime > win_t0 + 40.0)
+        sink_mode[dest] = SINK_ALWAYS;
+    end
+    bound = LONE_LATENCY_NS + 4.0 * real'((late - dest + 4) % 4) * core_period;
+    if (!first_seen[f]) begin
+      error($sformatf("first cell %0d->%0d never left", late, dest));
+    end else begin
+      $display("INFO first cell %0d->%0d after the burst: %0.2f ns from rx beat 0 to tx beat 0 (bound %0.1f)",
+               late, dest, first_lat0[f], bound);
+      if (first_lat0[f] > bound)
+        error($sformatf("first cell %0d->%0d took %0.2f ns from rx beat 0 to tx beat 0, bound %0.1f",
+                        late, dest, first_lat0[f], bound));
+    end
+    if (inject == "rate") begin
+      sink_mode[dest] = SINK_RANDOM;
+      sink_pct[dest] = 97;
+    end
+    if ($realtime < win_t0 + 300.0)
+      wait_ns(win_t0 + 300.0 - $realtime);
+    window_open();
+    wait_ns(1500.0);
+    window_close();
+    rate = rate_tx[dest];
+    check_rate($sformatf("lone flow %0d->%0d after the burst, egress", late, dest), dest, rate, RATE_MIN);
+    drain(2000.0);
+    final_check();
+    idle_all();
+    resume();
+  endtask
+
+  task automatic run_stranded();
+    real rate;
+    real lowest;
+    start(16.0, 1'b0);
+
+    // port 0 to itself, then port 0 to port 1 at offset 3 (the longest empty loop)
+    stranded_round(0, 0, rate);
+    lowest = rate;
+    stranded_round(1, 0, rate);
+    if (rate < lowest)
+      lowest = rate;
+    $display("FIGURE stranded_gbps %0.2f", lowest);
+    if (cells_lost != 0)
+      error($sformatf("%0d cells lost without a reset", cells_lost));
+  endtask
+
+  // Port 0 sends to port 1 at offset 3 while ports 2 and 3 put one cell in 16 into the same
+  // output queues at offsets 1 and 2, so that some of the flow's cells wait a bank round and
+  // reach the pool out of order. Output 1 is offered 144 Gb/s, so the flow keeps its cap of
+  // 16 credits in flight. Hold-offs last 150 to 300 cycles because ports 2 and 3 then stay
+  // within their reserved credits for port 1 and leave the flow every lendable credit.
+  task automatic run_seqwrap();
+    int  flow;
+    int  hold;
+    longint held;
+    longint held_least;
+    flow = 0 * 4 + 1;
+    skip_flow = flow;
+    held_least = 1 << 30;
+    start(16.0, 1'b0);
+    traffic(0, SRC_FULL, DEST_FIXED, 1);
+    traffic(1, SRC_FULL, DEST_FIXED, 0);
+    traffic(2, SRC_FULL, DEST_MIX, 3);
+    traffic(3, SRC_FULL, DEST_MIX, 2);
+    dest_minor[2] = 1;
+    dest_minor[3] = 1;
+    wait_ns(500.0);
+    for (int k = 0; k < 8; k++) begin
+      hold = 150 + int'(draw(4) % 64'd151);
+      sink_mode[1] = SINK_OFF;
+      wait_core(hold);
+      held = longint'(in_flight(flow));
+      if (held < held_least)
+        held_least = held;
+      $display("INFO hold-off %0d of port 1 for %0d cycles: %0d cells of 0->1 taken and not delivered",
+               k, hold, held);
+      sink_mode[1] = SINK_ALWAYS;
+      wait_ns(300.0 + real'(draw(4) % 64'd300));
+    end
+    drain(3000.0);
+    final_check();
+    $display("INFO flow 0->1: %0d cells sent, %0d delivered, %0d sequence wraps, at least %0d held in each hold-off",
+             flow_sent[flow], cells_from[1][0], flow_sent[flow] / 16, held_least);
+    $display("INFO output 1: cells from sources 0 to 3: %0d %0d %0d %0d", cells_from[1][0],
+             cells_from[1][1], cells_from[1][2], cells_from[1][3]);
+    $display("FIGURE seqwrap_wraps %0d", flow_sent[flow] / 16);
+    if (cells_from[1][0] != flow_sent[flow])
+      error($sformatf("flow 0->1 sent %0d cells and delivered %0d", flow_sent[flow], cells_from[1][0]));
+    if (flow_sent[flow] / 16 < SEQ_WRAPS_MIN)
+      error($sformatf("flow 0->1 wrapped its sequence only %0d times", flow_sent[flow] / 16));
+    if (cells_from[1][2] == 0 || cells_from[1][3] == 0)
+      error("ports 2 and 3 sent no cells to port 1");
+    if (cells_lost != 0)
+      error($sformatf("%0d cells lost without a reset", cells_lost));
+  endtask
+
+  // Port 2 is held in reset for 500 core cycles while ports 0, 1 and 3 keep sending to every
+  // output, then it must come back to its full rate. Its own source is idle and its flows
+  // empty when the reset starts, so nothing is cut or flushed at its ingress. Every counter
+  // then has one exact value except OUT_2 and DROP_2, whose sum is exact, because OUT_2 also
+  // counts the cells that the reset flushes from the egress buffer and FIFO.
+  task automatic run_hold_long();
+    localparam int HELD = 2;
+    localparam int LONE = 1;                 // offset 3 to port 2
+    logic [31:0] value [4][3];
+    longint total_in;
+    longint total_out;
+    longint total_drop;
+    longint flushed;
+    real    rate_before;
+    real    lowest;
+    real    deadline;
+    start(16.0, 1'b0);
+    all_traffic(SRC_FULL, DEST_LATIN4);
+    wait_ns(400.0);
+    window_open();
+    wait_ns(1000.0);
+    window_close();
+    rate_before = rate_tx[HELD];
+
+    // empty the held port's own flows, then reset it under load
+    traffic(HELD, SRC_IDLE, DEST_FIXED, HELD);
+    deadline = $realtime + 1000.0;
+    while ((cell_open[HELD] || in_flight(HELD * 4) != 0 || in_flight(HELD * 4 + 1) != 0 ||
+            in_flight(HELD * 4 + 2) != 0 || in_flight(HELD * 4 + 3) != 0) && $realtime < deadline)
+      #5.0;
+    if ($realtime >= deadline)
+      error($sformatf("cells from port %0d not delivered within 1000 ns", HELD));
+    port_reset(HELD, real'(HOLD_LONG_CYCLES) * core_period);
+
+    // all four again, steady window as in test=workload
+    all_traffic(SRC_FULL, DEST_LATIN4);
+    wait_ns(LATIN_WARMUP_NS);
+    window_open();
+    wait_ns(LATIN_WINDOW_NS);
+    window_close();
+    for (int p = 0; p < 4; p++)
+      check_rate("egress after the long port reset", p, rate_tx[p], RATE_MIN);
+    check_rate("ingress after its long port reset", HELD, rate_rx[HELD], RATE_MIN);
+    lowest = rate_tx[HELD];
+
+    // a lone flow into the port needs the credits that the discards returned
+    idle_all();
+    traffic(LONE, SRC_FULL, DEST_FIXED, HELD);
+    if (inject == "rate")
+      sinks(SINK_RANDOM, 97);
+    wait_ns(400.0);
+    window_open();
+    wait_ns(1500.0);
+    window_close();
+    check_rate($sformatf("lone flow %0d->%0d after the long port reset, egress", LONE, HELD), HELD,
+               rate_tx[HELD], RATE_MIN);
+    if (rate_tx[HELD] < lowest)
+      lowest = rate_tx[HELD];
+    $display("INFO port %0d egress %0.2f Gb/s before its reset, lowest %0.2f after", HELD, rate_before, lowest);
+    $display("FIGURE hold_long_gbps %0.2f", lowest);
+    drain(2000.0);
+    final_check();
+
+    // counters
+    if (inject == "clear")
+      reg_write(counter_addr(HELD, 2), 32'h0);
+    total_in = 0;
+    total_out = 0;
+    total_drop = 0;
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 3; c++)
+        reg_read(counter_addr(p, c), value[p][c]);
+    for (int p = 0; p < 4; p++) begin
+      $display("INFO port %0d: IN %0d OUT %0d DROP %0d, bench: taken %0d, taken for it %0d, delivered %0d",
+               p, value[p][0], value[p][1], value[p][2], cnt_in[p], cnt_to[p], cnt_out[p]);
+      total_in += value[p][0];
+      total_out += value[p][1];
+      total_drop += value[p][2];
+      if (value[p][0] !== 32'(cnt_in[p]))
+        error($sformatf("IN_%0d reads %0d, %0d cells were taken", p, value[p][0], cnt_in[p]));
+      if (64'(value[p][1]) + 64'(value[p][2]) != 64'(cnt_to[p]))
+        error($sformatf("port %0d: OUT %0d + DROP %0d, but %0d cells were taken for it", p,
+                        value[p][1], value[p][2], cnt_to[p]));
+      if (p != HELD) begin
+        if (value[p][1] !== 32'(cnt_out[p]))
+          error($sformatf("OUT_%0d reads %0d, %0d cells were delivered", p, value[p][1], cnt_out[p]));
+        if (value[p][2] !== 32'd0)
+          error($sformatf("DROP_%0d reads %0d without a reset of the port", p, value[p][2]));
+      end
+    end
+    flushed = longint'(value[HELD][1]) - cnt_out[HELD];
+    $display("INFO port %0d: %0d cells discarded in its reset, %0d flushed from its egress", HELD,
+             value[HELD][2], flushed);
+    if (flushed < 0 || flushed > TX_FLUSH_CELLS)
+      error($sformatf("OUT_%0d reads %0d with %0d cells delivered, at most %0d may be flushed", HELD,
+                      value[HELD][1], cnt_out[HELD], TX_FLUSH_CELLS));
+    if (value[HELD][2] == 32'd0)
+      error($sformatf("DROP_%0d reads 0 after %0d cycles of reset under load", HELD, HOLD_LONG_CYCLES));
+    if (total_in != total_out + total_drop)
+      error($sformatf("counters: IN %0d, OUT %0d, DROP %0d over the four ports", total_in, total_out,
+                      total_drop));
+    if (cnt_cut_total != 0)
+      error($sformatf("bench: %0d cells cut although port %0d was idle at its reset", cnt_cut_total, HELD));
+  endtask
+
+  // Shift-mode clocking with scan_en low. The top's mux puts scan_clk on the core tree and
+  // each partition's mux puts its core_clk pin on the port tree, so every flop runs on
+  // scan_clk and the block works as a synchronous design. core_clk is held low and the port
+  // clocks run at their own periods. A port mux that fails to switch, or that lets port_clk
+  // through as well, clocks the port side on port_clk and corrupts its beats.
+  task automatic run_testclock();
+    localparam logic [31:0] PATTERN = 32'h5A3C_96E1;
+    real    released;
+    real    ready_at;
+    bit     all_ready;
+    logic [31:0] value;
+    longint expected;
+    start(real'(TEST_RESET_CYCLES) * SCAN_PERIOD, 1'b0);
+    released = $realtime - 20.0;
+
+    // rx_ready after the resets
+    all_ready = 1'b0;
+    while (!all_ready && $realtime < released + real'(TEST_READY_CYCLES) * SCAN_PERIOD) begin
+      @(negedge scan_clk);
+      all_ready = rx_ready_seen[0] && rx_ready_seen[1] && rx_ready_seen[2] && rx_ready_seen[3];
+    end
+    ready_at = $realtime;
+    for (int p = 0; p < 4; p++)
+      if (!rx_ready_seen[p])
+        error($sformatf("port %0d rx_ready still low %0d scan_clk cycles after the resets", p,
+                        TEST_READY_CYCLES));
+    if (!all_ready)
+      return;
+    $display("INFO every rx_ready high %0.0f scan_clk cycles after the resets", (ready_at - released) / SCAN_PERIOD);
+    $display("FIGURE testclock_ready_cycles %0.0f", (ready_at - released) / SCAN_PERIOD);
+
+    // every flow, a few cells each
+    all_traffic(SRC_FULL, DEST_LATIN4);
+    wait_ns(real'(TEST_CELLS * 4) * SCAN_PERIOD);
+    drain(200.0 * SCAN_PERIOD);
+    final_check();
+    for (int d = 0; d < 4; d++) begin
+      $display("INFO test mode output %0d: cells from sources 0 to 3: %0d %0d %0d %0d", d,
+               cells_from[d][0], cells_from[d][1], cells_from[d][2], cells_from[d][3]);
+      for (int s = 0; s < 4; s++)
+        if (cells_from[d][s] == 0)
+          error($sformatf("test mode: no cell of flow %0d->%0d delivered", s, d));
+    end
+    $display("FIGURE testclock_cells %0d", cells_delivered);
+
+    // register port on the scan_clk tree
+    reg_read(ADDR_ID, value);
+    if (value !== ID_VALUE)
+      error($sformatf("test mode: ID reads %h", value));
+    reg_write(ADDR_SCRATCH, PATTERN);
+    reg_read(ADDR_SCRATCH, value);
+    if (value !== PATTERN)
+      error($sformatf("test mode: SCRATCH reads %h after a write of %h", value, PATTERN));
+    for (int p = 0; p < 4; p++) begin
+      reg_read(counter_addr(p, 0), value);
+      if (value !== 32'(cnt_in[p]))
+        error($sformatf("test mode: IN_%0d reads %0d, %0d cells were taken", p, value, cnt_in[p]));
+      reg_read(counter_addr(p, 1), value);
+      if (value !== 32'(cnt_out[p]))
+        error($sformatf("test mode: OUT_%0d reads %0d, %0d cells were delivered", p, value, cnt_out[p]));
+      reg_read(counter_addr(p, 2), value);
+      if (value !== 32'd0)
+        error($sformatf("test mode: DROP_%0d reads %0d", p, value));
+    end
+    if (cells_lost != 0)
+      error($sformatf("%0d cells lost without a reset", cells_lost));
+
+    // port clocks ran throughout
+    for (int p = 0; p < 4; p++) begin
+      expected = longint'(($realtime - 0.05 - 0.23 * p) / (2.0 * port_clock_half[p]));
+      $display("INFO port_clk%0d: %0d cycles at %0.5f ns", p, port_clock_cycles[p], 2.0 * port_clock_half[p]);
+      if (port_clock_cycles[p] < expected - 1 || port_clock_cycles[p] > expected + 1)
+        error($sformatf("test mode: port_clk%0d ran %0d cycles, expected %0d", p, port_clock_cycles[p],
+                        expected));
+    end
+  endtask
+
+  function automatic longint cells_elsewhere(input int hot, input int s);
+    return cells_from[(hot + 1) % 4][s] + cells_from[(hot + 2) % 4][s] + cells_from[(hot + 3) % 4][s];
+  endfunction
+
+  // A cell for another output that has left u_ingress sits in its VOQ or beyond, so it must
+  // be delivered while the hot output is held off.
+  task automatic check_passed_over(input int hot, input longint delivered [4]);
+    logic [31:0] seq;
+    longint moved;
+    int f;
+    int shown;
+    shown = 0;
+    moved = 0;
+    for (int s = 0; s < 4; s++)
+      moved += cells_elsewhere(hot, s) - delivered[s];
+    $display("INFO hold-off of port %0d: sources 0 to 3 delivered %0d %0d %0d %0d cells to the other outputs",
+             hot, cells_elsewhere(hot, 0) - delivered[0], cells_elsewhere(hot, 1) - delivered[1],
+             cells_elsewhere(hot, 2) - delivered[2], cells_elsewhere(hot, 3) - delivered[3]);
+    if (moved == 0)
+      error($sformatf("hold-off of port %0d: no cell for the other outputs was delivered", hot));
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (k == hot)
+          continue;
+        f = s * 4 + k;
+        for (seq = flow_head[f]; seq != flow_tail[f]; seq++) begin
+          if (sb_whole[f][place(seq)] && rx_beats[s] - sb_mark[f][place(seq)] >= longint'(BEATS_PAST_FIFO)) begin
+            if (shown < 4)
+              error($sformatf("hold-off of port %0d: cell %0d->%0d seq %0d left u_ingress and is not delivered",
+                              hot, s, k, seq));
+            shown++;
+          end
+        end
+      end
+    end
+  endtask
+
+  // Each output in turn takes half of every source's cells, so every source keeps a full VOQ
+  // and full frames for it while its other cells go to the other three outputs. The hot
+  // output is then held off, and every cell for the other outputs that has reached its VOQ
+  // must still leave, because the assembler passes over the frame that can't send.
+  task automatic run_hot_all();
+    longint total;
+    longint accepted [4];
+    longint delivered [4];
+    real    cycles;
+    real    lowest;
+    lowest = 1.0e9;
+    start(16.0, 1'b0);
+    for (int hot = 0; hot < 4; hot++) begin
+      for (int p = 0; p < 4; p++)
+        traffic(p, SRC_FULL, DEST_HOT, hot);
+      if (inject == "rate") begin
+        sink_mode[hot] = SINK_RANDOM;
+        sink_pct[hot] = 97;
+      end
+      wait_ns(HOT_WARMUP_NS);
+      window_open();
+      wait_ns(HOT_WINDOW_NS);
+      window_close();
+      sink_mode[hot] = SINK_ALWAYS;
+      check_rate("hot output egress", hot, rate_tx[hot], RATE_MIN);
+      if (rate_tx[hot] < lowest)
+        lowest = rate_tx[hot];
+      total = 0;
+      for (int s = 0; s < 4; s++)
+        total += win_from[hot][s];
+      for (int s = 0; s < 4; s++) begin
+        cycles = HOT_WINDOW_NS / (2.0 * port_half[s]);
+        $display("INFO hot port %0d: source %0d has %0d of %0d cells, %0d %0d %0d to ports %0d %0d %0d, rx_ready low %0d of %0.0f cycles",
+                 hot, s, win_from[hot][s], total, win_from[(hot + 1) % 4][s], win_from[(hot + 2) % 4][s],
+                 win_from[(hot + 3) % 4][s], (hot + 1) % 4, (hot + 2) % 4, (hot + 3) % 4, win_blocked[s], cycles);
+        // Shares are uneven at this load (about 16% of the hot port at offset 3 and 31% at
+        // offsets 1 and 2), so the floor only guards against starvation.
+        if (win_from[hot][s] * 16 < total)
+          error($sformatf("hot port %0d: source %0d got %0d of %0d cells", hot, s, win_from[hot][s], total));
+        if (real'(win_blocked[s]) < cycles / 10.0)
+          error($sformatf("hot port %0d: rx_ready of port %0d low only %0d cycles, its VOQ did not fill", hot,
+                          s, win_blocked[s]));
+        for (int k = 0; k < 4; k++)
+          if (k != hot && win_from[k][s] == 0)
+            error($sformatf("hot port %0d: source %0d delivered nothing to port %0d", hot, s, k));
+        if ((win_from[(hot + 1) % 4][s] + win_from[(hot + 2) % 4][s] + win_from[(hot + 3) % 4][s]) * 4 <
+            win_from[hot][s])
+          error($sformatf("hot port %0d: source %0d delivered %0d cells to the hot port and %0d to the others",
+                          hot, s, win_from[hot][s], win_from[(hot + 1) % 4][s] + win_from[(hot + 2) % 4][s] +
+                          win_from[(hot + 3) % 4][s]));
+      end
+
+      // hold-off of the hot output
+      for (int s = 0; s < 4; s++)
+        delivered[s] = cells_elsewhere(hot, s);
+      sink_mode[hot] = SINK_OFF;
+      if (inject == "stall")
+        sink_mode[(hot + 1) % 4] = SINK_OFF;
+      wait_ns(HOT_HOLD_NS - HOT_QUIET_NS);
+      for (int p = 0; p < 4; p++)
+        accepted[p] = rx_beats[p];
+      wait_ns(HOT_QUIET_NS);
+      for (int p = 0; p < 4; p++)
+        if (rx_beats[p] != accepted[p])
+          error($sformatf("hold-off of port %0d: port %0d still took %0d beats", hot, p, rx_beats[p] - accepted[p]));
+      check_passed_over(hot, delivered);
+      sinks(SINK_ALWAYS, 100);
+    end
+    drain(3000.0);
+    final_check();
+    $display("FIGURE hot_all_gbps %0.2f", lowest);
+    if (cells_lost != 0)
+      error($sformatf("%0d cells lost without a reset", cells_lost));
+  endtask
+
+  // Busy flows and minor sources share an output whose tx_ready is pulsed, so the pool stays
+  // deep for thousands of cycles. The minor cells pass through it quickly while the busy
+  // flows wait, and busy cells that a minor cell delayed in a bank queue arrive after later
+  // ones, so entries are freed in an order far from the order of arrival. The first round
+  // has one busy flow (15/16 of port 3 to port 0) and the second two (ports 1 and 3 to port
+  // 2), which can hold every lendable credit. Every other output is offered at most 128 Gb/s.
+  task automatic run_reuse();
+    int  major [4];
+    int  minor [4];
+    int  target;
+    real lowest;
+    real share;
+    longint held;
+    longint held_sum;
+    longint held_peak;
+    lowest = 1.0;
+    start(16.0, 1'b0);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) begin
+        target = 0;
+        major = '{2, 3, 1, 0};
+        minor = '{0, 0, 0, 1};
+      end else begin
+        target = 2;
+        major = '{1, 2, 3, 2};
+        minor = '{2, 3, 2, 1};
+      end
+      for (int p = 0; p < 4; p++) begin
+        traffic(p, SRC_FULL, DEST_MIX, major[p]);
+        dest_minor[p] = minor[p];
+      end
+      skip_flow = 3 * 4 + target;
+      newest[target] = arrivals[target] - 1;
+      overtake_max[target] = 0;
+      sink_mode[target] = SINK_PULSE;
+      wait_ns(300.0);
+      window_open();
+      held_sum = 0;
+      held_peak = 0;
+      for (int k = 0; k < int'(REUSE_NS / 20.0); k++) begin
+        wait_ns(20.0);
+        held = 0;
+        for (int s = 0; s < 4; s++)
+          held += longint'(in_flight(s * 4 + target));
+        held_sum += held;
+        if (held > held_peak)
+          held_peak = held;
+      end
+      window_close();
+      share = real'(tx_beats[target] - win_tx[target]) / real'(win_ready[target]);
+      $display("INFO pulsed port %0d: tx_ready high %0d cycles, %0.3f of them carry a beat, cells from sources 0 to 3: %0d %0d %0d %0d",
+               target, win_ready[target], share, win_from[target][0], win_from[target][1],
+               win_from[target][2], win_from[target][3]);
+      $display("INFO pulsed port %0d: cells taken and not delivered %0.1f on average, %0d at most", target,
+               real'(held_sum) / (REUSE_NS / 20.0), held_peak);
+      $display("INFO pulsed port %0d: a cell was delivered after %0d cells taken later than it", target,
+               overtake_max[target]);
+      if (share < lowest)
+        lowest = share;
+      if (share < RATE_MIN / 128.0)
+        error($sformatf("pulsed port %0d carries a beat in %0.3f of its tx_ready cycles", target, share));
+      for (int s = 0; s < 4; s++)
+        if (win_from[target][s] == 0)
+          error($sformatf("pulsed port %0d: source %0d delivered nothing", target, s));
+      drain(3000.0);
+      final_check();
+      sinks(SINK_ALWAYS, 100);
+      resume();
+    end
+    $display("FIGURE reuse_share %0.3f", lowest);
+    if (cells_lost != 0)
+      error($sformatf("%0d cells lost without a reset", cells_lost));
+  endtask
+
+  task automatic send_script(input int p, input int dest, input int cells);
+    repeat (cells)
+      dest_script[p].push_back(dest);
+    if (dest_mode[p] != DEST_SCRIPT || src_mode[p] != SRC_FULL)
+      traffic(p, SRC_FULL, DEST_SCRIPT, dest);
+  endtask
+
+  task automatic wait_script(input int p, input real limit);
+    real deadline;
+    deadline = $realtime + limit;
+    while ((dest_script[p].size() != 0 || cell_open[p]) && $realtime < deadline)
+      #5.0;
+    if (dest_script[p].size() != 0 || cell_open[p])
+      error($sformatf("scripted cells of port %0d not taken at rx within %0.0f ns", p, limit));
+  endtask
+
+  task automatic wait_scripts(input real limit);
+    for (int p = 0; p < 4; p++)
+      wait_script(p, limit);
+  endtask
+
+  // Port resets that start and end half a core cycle from a rising edge, so the core domain
+  // sees the reset for exactly the edges that the bench counts.
+  task automatic core_port_reset(input int p, input int cycles, output longint edges);
+    @(negedge core_clk);
+    #0.1;
+    edges = reset_edges[p];
+    port_reset(p, real'(cycles) * core_period);
+    edges = reset_edges[p] - edges;
+  endtask
+
+  // One source parks DISCARD_CELLS cells at an output that is held off. The pool then holds
+  // a run of 16 cells of that flow in order, so the reset must discard one in each of its
+  // core cycles, and DROP rises by exactly that count.
+  task automatic discard_round(input int dest, input int from);
+    logic [31:0] drop_start;
+    logic [31:0] drop_end;
+    longint edges;
+    reg_read(counter_addr(dest, 2), drop_start);
+    sink_mode[dest] = SINK_OFF;
+    send_script(from, dest, DISCARD_CELLS);
+    wait_scripts(1000.0);
+    wait_ns(1000.0);
+    core_port_reset(dest, DISCARD_CYCLES, edges);
+    wait_ns(50.0);
+    reg_read(counter_addr(dest, 2), drop_end);
+    $display("INFO cells %0d->%0d parked, reset of port %0d for %0d core cycles: DROP_%0d rose by %0d",
+             from, dest, dest, edges, dest, drop_end - drop_start);
+    if (edges != DISCARD_CYCLES)
+      error($sformatf("bench: reset of port %0d lasted %0d core edges, not %0d", dest, edges, DISCARD_CYCLES));
+    if (drop_end - drop_start != 32'(edges))
+      error($sformatf("reset of port %0d for %0d core cycles with %0d->%0d cells parked: DROP_%0d rose by %0d",
+                      dest, edges, from, dest, dest, drop_end - drop_start));
+    sink_mode[dest] = SINK_ALWAYS;
+    drain(2000.0);
+    final_check();
+    idle_all();
+    resume();
+  endtask
+
+  // The late source first fills the egress buffer and FIFO. The other three then park 14
+  // cells in the lower pool entries, one of them borrowing, and the late source borrows up
+  // to its cap of 16, so it owns the top of a pool that is nearly full and holds the most
+  // cells in it. A long reset empties the pool, and every flow to the port must then start
+  // again in order.
+  task automatic flush_round(input int dest, input int late);
+    longint edges;
+    int     parked;
+    sink_mode[dest] = SINK_OFF;
+    send_script(late, dest, 6);
+    wait_scripts(1000.0);
+    wait_ns(300.0);
+    parked = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (p != late) begin
+        send_script(p, dest, (parked == 0) ? 6 : 4);
+        parked++;
+      end
+    end
+    wait_scripts(1000.0);
+    wait_ns(500.0);
+    send_script(late, dest, 24);
+    wait_ns(1500.0);
+    core_port_reset(dest, FLUSH_CYCLES, edges);
+    wait_ns(100.0);
+    sink_mode[dest] = SINK_ALWAYS;
+    wait_scripts(1000.0);
+
+    // every flow again, after the pool was emptied
+    for (int p = 0; p < 4; p++)
+      send_script(p, dest, 16);
+    wait_scripts(2000.0);
+    drain(2000.0);
+    final_check();
+    for (int p = 0; p < 4; p++)
+      if (cells_from[dest][p] < 16)
+        error($sformatf("flush of port %0d: flow %0d->%0d delivered %0d cells", dest, p, dest, cells_from[dest][p]));
+    idle_all();
+    resume();
+  endtask
+
+  task automatic run_discard();
+    logic [31:0] value [3];
+    start(16.0, 1'b0);
+
+    // one parked flow, short resets
+    discard_round(1, 0);
+    discard_round(2, 3);
+    discard_round(0, 2);
+
+    // a full pool, and the flows after it
+    flush_round(3, 1);
+
+    // counters over all rounds
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 3; c++)
+        reg_read(counter_addr(p, c), value[c]);
+      $display("INFO port %0d: IN %0d OUT %0d DROP %0d, bench: taken %0d, taken for it %0d, delivered %0d",
+               p, value[0], value[1], value[2], cnt_in[p], cnt_to[p], cnt_out[p]);
+      if (value[0] !== 32'(cnt_in[p]))
+        error($sformatf("IN_%0d reads %0d, %0d cells were taken", p, value[0], cnt_in[p]));
+      if (64'(value[1]) + 64'(value[2]) != 64'(cnt_to[p]))
+        error($sformatf("port %0d: OUT %0d + DROP %0d, but %0d cells were taken for it", p, value[1], value[2],
+                        cnt_to[p]));
+    end
+  endtask
+
+  // Ports 1 to 3 load every output while all four are held off, until the outputs have lent
+  // every credit and port 0 holds only its reserved four for each. Port 0 then parks cells so
+  // that its frame order list holds, from the oldest, two full frames for output 2, two for
+  // output 3, one for output 0 and two for output 1. Output 1 alone is let go, and every cell
+  // of 0->1 must leave although the five older frames can't send.
+  task automatic run_frames();
+    localparam int ORDER [4] = '{2, 3, 0, 1};
+    localparam int PARKED [4] = '{12, 12, 8, 12};
+    int f;
+    start(16.0, 1'b0);
+
+    // every output held off and loaded by ports 1 to 3
+    sinks(SINK_OFF, 0);
+    for (int p = 1; p < 4; p++)
+      for (int k = 0; k < 64; k++)
+        send_script(p, k % 4, 1);
+    wait_ns(3000.0);
+
+    // the frames of port 0
+    for (int k = 0; k < 4; k++)
+      send_script(0, ORDER[k], PARKED[k]);
+    wait_script(0, 1000.0);
+    wait_ns(500.0);
+
+    // output 1 alone, then all
+    sink_mode[1] = SINK_ALWAYS;
+    wait_ns(2000.0);
+    f = 0 * 4 + 1;
+    $display("INFO output 1 alone: %0d of %0d cells of 0->1 delivered", cells_from[1][0], flow_sent[f]);
+    if (in_flight(f) != 0)
+      error($sformatf("output 1 alone: %0d cells of 0->1 not delivered behind frames that can't send", in_flight(f)));
+    drain(4000.0);
+    final_check();
+    for (int p = 0; p < 4; p++)
+      dest_script[p].delete();
+    if (cells_lost != 0)
+      error($sformatf("%0d cells lost without a reset", cells_lost));
+  endtask
+
+  // Port 0 sends 15/16 of its cells to port 3 and the rest to port 1, and output 3 is held
+  // off DRAIN_HOLDS times for 150 to 300 core cycles. The queue for port 3 fills in each
+  // hold-off and then drains while cells keep arriving, so frames keep ending as the queue
+  // empties, some of them in a cycle where a cell is written. Then ports 1 to 3 load every
+  // output while all four are held off, and port 0 parks 12 cells for each in turn, so its
+  // four queues hold two full frames each and all eight places of the order list are used.
+  task automatic run_order_full();
+    localparam int ORDER [4] = '{3, 2, 0, 1};
+    longint left;
+    start(16.0, 1'b0);
+
+    // a queue that empties while cells arrive
+    traffic(0, SRC_FULL, DEST_MIX, 3);
+    dest_minor[0] = 1;
+    wait_ns(300.0);
+    for (int k = 0; k < DRAIN_HOLDS; k++) begin
+      sink_mode[3] = SINK_OFF;
+      wait_core(150 + int'(draw(4) % 64'd151));
+      sink_mode[3] = SINK_ALWAYS;
+      wait_ns(700.0);
+    end
+    drain(3000.0);
+    final_check();
+    idle_all();
+    resume();
+
+    // eight full frames at port 0
+    sinks(SINK_OFF, 0);
+    for (int p = 1; p < 4; p++)
+      for (int k = 0; k < 64; k++)
+        send_script(p, k % 4, 1);
+    wait_ns(3000.0);
+    for (int k = 0; k < 4; k++)
+      send_script(0, ORDER[k], 12);
+    wait_script(0, 1000.0);
+    wait_ns(500.0);
+
+    // every output let go
+    sinks(SINK_ALWAYS, 100);
+    if (inject == "stall")
+      sink_mode[1] = SINK_OFF;
+    wait_ns(2000.0);
+    left = 0;
+    for (int k = 0; k < 4; k++)
+      left += longint'(in_flight(k));
+    $display("INFO eight full frames at port 0: %0d of its cells not delivered 2 us after the outputs were let go", left);
+    if (left != 0)
+      error($sformatf("eight full frames at port 0: %0d of its cells not delivered 2 us after the outputs were let go",
+                      left));
+    drain(4000.0);
+    final_check();
+    for (int p = 0; p < 4; p++)
+      dest_script[p].delete();
+    if (cells_lost != 0)
+      error($sformatf("%0d cells lost without a reset", cells_lost));
+  endtask
+
+  // Port 0 parks PARK_CELLS cells for port 1 while output 1 is held off, so its queue for port
+  // 1 fills and its ingress backs up behind them. One cell for port 3 and then LATER_CELLS cells
+  // that alternate between ports 0 and 2 wait in line. Once output 1 is let go, the queues for
+  // 0, 2 and 3 hold partial frames together, and the lone cell for port 3 must get its turn
+  // before most of the later cells have left.
+  task automatic run_partial_turn();
+    localparam int LONE = 0 * 4 + 3;
+    longint passed;
+    real    released;
+    start(16.0, 1'b0);
+
+    // the ingress of port 0 backed up behind port 1
+    sink_mode[1] = SINK_OFF;
+    send_script(0, 1, PARK_CELLS);
+    wait_ns(1500.0);
+    send_script(0, 3, 1);
+    for (int k = 0; k < LATER_CELLS; k++)
+      send_script(0, 2 * (k % 2), 1);
+    wait_ns(200.0);
+
+    // output 1 let go
+    if (inject == "late")
+      sink_mode[3] = SINK_OFF;
+    sink_mode[1] = SINK_ALWAYS;
+    released = $realtime;
+    while (!first_seen[LONE] && $realtime < released + 2000.0) begin
+      #0.5;
+      if (inject == "late" && $realtime > released + 300.0)
+        sink_mode[3] = SINK_ALWAYS;
+    end
+    passed = cells_from[0][0] + cells_from[2][0];
+    if (!first_seen[LONE]) begin
+      error("lone cell 0->3 never left");
+    end else begin
+      $display("INFO lone cell 0->3: %0.2f ns from rx beat 0 to tx beat 0, %0d of the %0d later cells left before it",
+               first_lat0[LONE], passed, LATER_CELLS);
+      if (passed > LATER_PASS_MAX)
+        error($sformatf("lone cell 0->3 left after %0d of the %0d later cells for ports 0 and 2, at most %0d may pass it",
+                        passed, LATER_CELLS, LATER_PASS_MAX));
+    end
+    wait_scripts(3000.0);
+    drain(3000.0);
+    final_check();
+    if (cells_lost != 0)
+      error($sformatf("%0d cells lost without a reset", cells_lost));
+  endtask
+
+  // Three sources load one output at full rate and share its lendable credits. The fourth
+  // joins later. Every loading source keeps its ingress FIFO and its VOQ full, so the cells
+  // that it has taken and not delivered differ from the others' by the credits it holds.
+  // Round-robin lending gives the late source one loan in four while the resequencer takes
+  // one cell in four from it, so it stays near its reserve. A fixed order instead lends
+  // every free credit to the first source in it until that source holds 16.
+  task automatic run_lend_turn();
+    int  dest;
+    int  late;
+    int  samples;
+    real held [4];
+    real fewest;
+    real surplus;
+    real largest;
+    largest = -1.0e9;
+    watchdog_ns = 80000.0;
+    start(16.0, 1'b0);
+    for (int round = 0; round < 16; round++) begin
+      dest = round % 4;
+      late = (dest + round / 4) % 4;
+      for (int p = 0; p < 4; p++)
+        if (p != late)
+          traffic(p, SRC_FULL, DEST_FIXED, dest);
+      wait_ns(LEND_WARMUP_NS + real'(draw(4) % 64'd500));
+
+      // late source joins
+      traffic(late, SRC_FULL, DEST_FIXED, dest);
+      if (inject == "pause") begin
+        for (int p = 0; p < 4; p++)
+          if (p != late)
+            src_mode[p] = SRC_IDLE;
+        wait_ns(LEND_PAUSE_NS);
+        for (int p = 0; p < 4; p++)
+          src_mode[p] = SRC_FULL;
+        wait_ns(LEND_SETTLE_NS - LEND_PAUSE_NS);
+      end else begin
+        wait_ns(LEND_SETTLE_NS);
+      end
+
+      // cells held per source
+      for (int s = 0; s < 4; s++)
+        held[s] = 0.0;
+      samples = 0;
+      window_open();
+      while ($realtime < win_t0 + LEND_WINDOW_NS) begin
+        wait_ns(10.0);
+        samples++;
+        for (int s = 0; s < 4; s++)
+          held[s] += real'(in_flight(s * 4 + dest));
+      end
+      window_close();
+      fewest = 1.0e9;
+      for (int s = 0; s < 4; s++) begin
+        held[s] = held[s] / real'(samples);
+        if (s != late && held[s] < fewest)
+          fewest = held[s];
+      end
+      surplus = held[late] - fewest;
+      if (surplus > largest)
+        largest = surplus;
+      $display("INFO port %0d, source %0d late: cells held by sources 0 to 3 %0.1f %0.1f %0.1f %0.1f, delivered %0d %0d %0d %0d",
+               dest, late, held[0], held[1], held[2], held[3], win_from[dest][0], win_from[dest][1],
+               win_from[dest][2], win_from[dest][3]);
+      if (surplus > LEND_SURPLUS_MAX)
+        error($sformatf("port %0d: late source %0d holds %0.1f cells, %0.1f more than the fewest of the others",
+                        dest, late, held[late], surplus));
+      for (int s = 0; s < 4; s++)
+        if (win_from[dest][s] == 0)
+          error($sformatf("port %0d: source %0d delivered nothing in the window", dest, s));
+      drain(2000.0);
+      final_check();
+      idle_all();
+      resume();
+    end
+    $display("FIGURE lend_turn_surplus %0.1f", largest);
+    if (cells_lost != 0)
+      error($sformatf("%0d cells lost without a reset", cells_lost));
+  endtask
+
+
+  // TEST SEQUENCE
+  // Each test starts as a run does at time zero: every reset low, the bench's state cleared
+  // and its random streams drawn again from the seed. The port clock counts stay, because
+  // testclock checks them against the time since zero.
+  task automatic clear_bench();
     judge = 1'b0;
     core_rst_n = 1'b0;
-    core_ta = 0.0;
+    core_ta = $realtime;
     core_td = -1.0;
-    scan_clk = 1'b0;
     reg_req = 1'b0;
     reg_we = 1'b0;
     reg_addr = 12'h0;
@@ -1562,31 +2538,17 @@ module murcia_lbs_tb;
     lat_check = 1'b0;
     lat_max = 0.0;
     watchdog_ns = 30000.0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("warmup_ns=%f", warmup_ns))
-      warmup_ns = 4000.0;
-    if (!$value$plusargs("window_ns=%f", window_ns))
-      window_ns = 8000.0;
-    if (!$value$plusargs("inject=%s", inject))
-      inject = "";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 0.941;
-    run_salt = mix64(64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    skip_flow = -1;
+    mark_clear = 0;
+    cells_lost = 0;
+    cells_delivered = 0;
+    cells_sent = 0;
+    cnt_cut_total = 0;
     for (int s = 0; s < 5; s++)
       rng[s] = mix64(run_salt + 64'(s));
-    port_half[0] = 0.99990 / 2.0;
-    port_half[1] = 1.00007 / 2.0;
-    port_half[2] = 0.99996 / 2.0;
-    port_half[3] = 1.00010 / 2.0;
-    if ($value$plusargs("port_ns=%f", port_override))
-      for (int p = 0; p < 4; p++)
-        port_half[p] = port_override / 2.0;
     for (int p = 0; p < 4; p++) begin
       port_rst_n[p] = 1'b0;
-      port_ta[p] = 0.0;
+      port_ta[p] = $realtime;
       port_td[p] = -1.0;
       rx_valid[p] = 1'b0;
       rx_data[p] = 128'h0;
@@ -1600,6 +2562,7 @@ module murcia_lbs_tb;
       dest_mode[p] = DEST_FIXED;
       dest_fixed[p] = p;
       dest_minor[p] = p;
+      dest_script[p].delete();
       pause_pct[p] = 0;
       gap_min[p] = 0;
       gap_max[p] = 0;
@@ -1622,10 +2585,18 @@ module murcia_lbs_tb;
       sink_src[p] = 2'd0;
       sink_seq[p] = 32'd0;
       sink_tag[p] = 10'd0;
+      pulse_on[p] = 1'b0;
+      pulse_left[p] = 0;
       rx_beats[p] = 0;
       tx_beats[p] = 0;
       rx_low_cycles[p] = 0;
+      rx_blocked[p] = 0;
+      ready_cycles[p] = 0;
       tx_cell_starts[p] = 0;
+      arrivals[p] = 0;
+      newest[p] = -1;
+      overtake_max[p] = 0;
+      reset_edges[p] = 0;
       last_lat0[p] = 0.0;
       rate_tx[p] = 0.0;
       rate_rx[p] = 0.0;
@@ -1637,10 +2608,39 @@ module murcia_lbs_tb;
       flow_head[f] = 32'd0;
       flow_tail[f] = 32'd0;
       next_seq[f] = 32'd0;
+      flow_sent[f] = 0;
+      first_seen[f] = 1'b0;
+      first_lat0[f] = 0.0;
     end
-    $display("INFO test %s, seed %0d, core period %0.4f ns, port periods %0.5f %0.5f %0.5f %0.5f ns",
-             test_name, seed, core_period, 2.0 * port_half[0], 2.0 * port_half[1],
-             2.0 * port_half[2], 2.0 * port_half[3]);
+  endtask
+
+  // testclock runs every flop on scan_clk and works the ports on it. The clocks switch while
+  // every reset is low, with core_clk and scan_clk both stopped low.
+  task automatic set_clocking(input real normal_period);
+    test_clocking = test_name == "testclock";
+    test_mode_pin = test_clocking && inject != "mux";
+    scan_steps = test_clocking && inject != "edge";
+    core_period = test_clocking ? SCAN_PERIOD : normal_period;
+    for (int p = 0; p < 4; p++)
+      port_half[p] = test_clocking ? SCAN_PERIOD / 2.0 : port_clock_half[p];
+    if (test_clocking)
+      $display("INFO test %s, seed %0d, test_mode %0b, scan_clk %0.1f ns, core_clk held low, port periods %0.5f %0.5f %0.5f %0.5f ns",
+               test_name, seed, test_mode_pin, SCAN_PERIOD, 2.0 * port_clock_half[0],
+               2.0 * port_clock_half[1], 2.0 * port_clock_half[2], 2.0 * port_clock_half[3]);
+    else
+      $display("INFO test %s, seed %0d, core period %0.4f ns, port periods %0.5f %0.5f %0.5f %0.5f ns",
+               test_name, seed, core_period, 2.0 * port_half[0], 2.0 * port_half[1],
+               2.0 * port_half[2], 2.0 * port_half[3]);
+  endtask
+
+  // A later test starts once the pins have been idle for 20 ns, so that no cell is open.
+  task automatic restart();
+    judge = 1'b0;
+    watchdog_end = $realtime + 1.0 + watchdog_ns;
+    wait_ns(20.0);
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload":     run_workload();
       "perm":         run_perm();
@@ -1654,8 +2654,62 @@ module murcia_lbs_tb;
       "hold":         run_hold();
       "reset_all":    run_reset_all();
       "regs":         run_regs();
+      "stranded":     run_stranded();
+      "seqwrap":      run_seqwrap();
+      "hold_long":    run_hold_long();
+      "testclock":    run_testclock();
+      "hot_all":      run_hot_all();
+      "reuse":        run_reuse();
+      "discard":      run_discard();
+      "frames":       run_frames();
+      "order_full":   run_order_full();
+      "partial_turn": run_partial_turn();
+      "lend_turn":    run_lend_turn();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
+    $display("INFO %s: cells sent %0d, delivered %0d, lost at resets %0d, cut %0d", test_name,
+             cells_sent, cells_delivered, cells_lost, cnt_cut_total);
+  endtask
+
+  // MAIN
+  initial begin : main
+    string tests [$];
+    real   normal_period;
+    int    from;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    if (!$value$plusargs("warmup_ns=%f", warmup_ns))
+      warmup_ns = 4000.0;
+    if (!$value$plusargs("window_ns=%f", window_ns))
+      window_ns = 8000.0;
+    if (!$value$plusargs("inject=%s", inject))
+      inject = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", normal_period))
+      normal_period = 0.941;
+    run_salt = mix64(64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    port_clock_half[0] = 0.99990 / 2.0;
+    port_clock_half[1] = 1.00007 / 2.0;
+    port_clock_half[2] = 0.99996 / 2.0;
+    port_clock_half[3] = 1.00010 / 2.0;
+    if ($value$plusargs("port_ns=%f", port_override))
+      for (int p = 0; p < 4; p++)
+        port_clock_half[p] = port_override / 2.0;
+    from = 0;
+    for (int k = 0; k <= test_list.len(); k++)
+      if (k == test_list.len() || test_list.getc(k) == ",") begin
+        tests.push_back(test_list.substr(from, k - 1));
+        from = k + 1;
+      end
+    foreach (tests[k]) begin
+      test_name = tests[k];
+      if (k > 0)
+        restart();
+      clear_bench();
+      set_clocking(normal_period);
+      run_test();
+    end
     finish_run();
   end
 

@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # Usage: tb/run_bench.sh [--selftest] [run ...]
-# Default: every run, with +period_ns appended as sign-off does. --selftest runs bad inputs.
+# Default: every sign-off run, with +period_ns appended as sign-off does. A run names one test or
+# several separated by commas (perm,stranded). --selftest runs bad inputs.
 set -u
 cd "$(dirname "$0")/.."
 
 build=build/tb
 threads=4
 period=0.941
-runs=(workload perm identity hot order backpressure light mix resets hold reset_all regs)
+runs=(workload perm,stranded identity,partial_turn hot,hot_all order,order_full backpressure,frames
+      light,seqwrap mix,reuse resets,discard hold,hold_long reset_all,lend_turn regs,testclock)
 selftest=0
 if [ "${1:-}" = --selftest ]; then
   selftest=1
@@ -37,9 +39,13 @@ fi
 # Each bad input must end in BENCH FAIL.
 if [ $selftest = 1 ]; then
   status=0
-  for bad in "identity data" "identity skip" "identity side" "identity tag" "identity rate" "regs reg"; do
+  for bad in "identity data" "identity skip" "identity side" "identity tag" "identity rate" "regs reg" \
+             "stranded rate" "stranded late" "seqwrap skip" "hold_long rate" "hold_long clear" \
+             "testclock mux" "testclock edge" "hot_all rate" "hot_all stall" "reuse skip" \
+             "order_full stall" "partial_turn late" "lend_turn pause"; do
     set -- $bad
-    last=$("$build"/obj/murcia_lbs_tb +test=$1 +inject=$2 +period_ns=$period 2>&1 | grep -v '^- ' | tail -1)
+    last=$(timeout 120 "$build"/obj/murcia_lbs_tb +test=$1 +inject=$2 +period_ns=$period 2>&1 \
+           | grep -v '^- ' | grep -v '^$' | tail -1)
     case "$last" in
       "BENCH FAIL"*) echo "self-test +inject=$2 on $1: fails as it must: ${last#BENCH FAIL }" ;;
       *) echo "self-test +inject=$2 on $1: NOT CAUGHT ($last)"; status=1 ;;
@@ -58,7 +64,7 @@ done | xargs -P "$threads" -I{} sh -c \
 
 status=0
 total=0
-printf '%-14s %-5s %8s  %s\n' run result seconds figures
+printf '%-22s %-5s %8s  %s\n' run result seconds figures
 for run in "${runs[@]}"; do
   log="$build/$run.log"
   last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
@@ -72,7 +78,7 @@ for run in "${runs[@]}"; do
   seconds=$(cat "$build/$run.seconds")
   total=$(echo "$total + $seconds" | bc)
   figures=$(grep '^FIGURE' "$log" | grep -v 'FIGURE cycles' | sed 's/^FIGURE //' | tr '\n' ' ')
-  printf '%-14s %-5s %8.2f  %s\n' "$run" "$result" "$seconds" "$figures"
+  printf '%-22s %-5s %8.2f  %s\n' "$run" "$result" "$seconds" "$figures"
   [ "$result" = FAIL ] && grep -m 3 '^ERROR\|BENCH FAIL\|%Error' "$log" | sed 's/^/    /'
 done
 printf 'total simulation time %.2f s over %d runs\n' "$total" "${#runs[@]}"
