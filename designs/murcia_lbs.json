@@ -51,7 +51,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -93,17 +93,17 @@
     "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
-      "+test=perm",
-      "+test=identity",
-      "+test=hot",
-      "+test=order",
-      "+test=backpressure",
-      "+test=light",
-      "+test=mix",
-      "+test=resets",
-      "+test=hold",
-      "+test=reset_all",
-      "+test=regs"
+      "+test=perm,stranded",
+      "+test=identity,partial_turn",
+      "+test=hot,hot_all",
+      "+test=order,order_full",
+      "+test=backpressure,frames",
+      "+test=light,seqwrap",
+      "+test=mix,reuse",
+      "+test=resets,discard",
+      "+test=hold,hold_long",
+      "+test=reset_all,lend_turn",
+      "+test=regs,testclock"
     ]
   },
   "spec": "doc/plan.rst",

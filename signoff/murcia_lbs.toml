@@ -46,13 +46,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after placement, and functional mode holds test_mode and scan_en at 0"
 
-# directed runs that the protocol models asked for
-[[extra_bench]]
-top = "murcia_lbs_extra_tb"
-files = ["tb/murcia_lbs_extra_tb.sv"]
-timescale = "1ns/1fs"
-plusargs = ["+test=stranded", "+test=seqwrap", "+test=hold_long", "+test=testclock", "+test=hot_all", "+test=reuse", "+test=discard", "+test=frames", "+test=order_full", "+test=partial_turn", "+test=lend_turn"]
-
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

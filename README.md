@@ -73,7 +73,7 @@ Closed:
 - Specification, interface notes, review table and integration notes
   ([doc/integration.rst](doc/integration.rst)), Murphi models and the
   reference model (`make model`), full RTL of both levels at plan size
-  (`FIFO_DEPTH` 12), the top-level bench (12 runs) and extra bench (11 runs),
+  (`FIFO_DEPTH` 12), the top-level bench (23 tests in its 12 sign-off runs),
   and the FIFO unit test.
 - Constraints of both levels and modes, and the flow of both levels from
   synthesis to GDS: scan, clock trees (the partition's registers above the
