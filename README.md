@@ -122,8 +122,9 @@ Open:
   equivalent at the top's pins (the credit manager's reserve pick, since at
   most one source is ever below its reserve, and the resequencer's first-take
   write, since the top holds `fab_rx_hdr` over a cell's four beats).
-- The `order_full` run catches mutant 99 only at some seeds (seed 1, which
-  sign-off uses, and 6 of seeds 2 to 9), and the bounds of `partial_turn` (at
+- The `order_full` test catches mutant 99 only at some seeds (alone at seed 1,
+  which sign-off uses, and 6 of seeds 2 to 9, and at seed 1 after `order` in
+  sign-off's run `order,order_full`), and the bounds of `partial_turn` (at
   most 8 of 16 later cells may pass the lone cell) and `lend_turn` are partly
   judgements.
 - Release 1.0 waits for the clean run.
