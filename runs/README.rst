@@ -471,13 +471,46 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
    * - F7
      - lbs_port
      - 77ada28
-     - routing, running at the last commit
+     - 8_eco, stopped with the session; CR1 runs the same flow from synthesis
+     - +5.4 (route)
+     - 0.0
+     - +1.2 SS, -1.8 FF (route)
+     - 0
+     - 0 router violations
+     - 4,491.5 (cells only)
+     - 24,344
+   * - CR1
+     - lbs_port
+     - 8f35daa, clean checkout
+     - GDS in one ``make signoff``, ECO both modes twice
+     - +13.9
+     - 0.0
+     - +20.9 SS, +11.2 TT, +5.0 FF
+     - 0
+     - 0 router violations
+     - 4,512.2 (cells only)
+     - 24,624
+   * - CR1
+     - lbs_port
+     - 8f35daa, on CR1
+     - sign-off in ``make signoff`` (FAIL: record alone, the figures moved from S8's)
+     - +14.6
+     - 0.0
+     - +5.0 FF
      - 
+     - 0 (outside stock classes)
+     - 4,523.4
      - 
+   * - CS1
+     - lbs_port
+     - fb9bcc9, on CR1
+     - sign-off with ``--record`` (PASS)
+     - +14.6
+     - 0.0
+     - +15.4 SS, +9.1 TT, +5.0 FF
      - 
-     - 
-     - 
-     - 
+     - 0 (outside stock classes)
+     - 4,523.4
      - 
 
 Records
