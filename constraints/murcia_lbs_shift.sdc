@@ -40,6 +40,40 @@ if {[llength [info commands ::sta::pin_sim_logic_value]]} {
     }
 }
 
+# PARTITION INPUTS INTO DESELECTED D PINS
+# The same holds inside each partition, but its view keeps the functional checks at its input pins.
+# The partition's abstract stage lists the inputs whose every functional endpoint is the D pin of a
+# scan flop with SE at 1 in this mode, and those pins' checks are cut here. Without the views (an
+# early run names the partition by its pins alone) there is nothing to cut.
+set port_views {}
+foreach partition {u_port0 u_port1 u_port2 u_port3} {
+    set cell [get_cells -quiet $partition]
+    if {[llength $cell] && ![get_property $cell is_hierarchical]} {
+        lappend port_views $partition
+    }
+}
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/lbs_port_views"}]
+if {[llength $port_views] && [file exists $views/lbs_port_SS.lib]} {
+    set cut_report $views/lbs_port_shift_cut.rpt
+    if {![file readable $cut_report]} {
+        error "murcia_lbs shift constraints: no $cut_report"
+    }
+    set in [open $cut_report r]
+    set cut_pins {}
+    foreach line [split [string trim [read $in]] \n] {
+        if {![regexp {^shift cut (\S+)$} $line -> name]} {
+            error "murcia_lbs shift constraints: unparsed line in $cut_report: $line"
+        }
+        foreach partition $port_views {
+            lappend cut_pins [get_pins $partition/$name]
+        }
+    }
+    close $in
+    if {[llength $cut_pins]} {
+        set_false_path -to $cut_pins ;# SE held at 1 inside the partition: only SI is used
+    }
+}
+
 # PARTITION PORT CLOCKS
 # The views keep each partition's port registers at its port_clk pin, where scan_clk_port is
 # created. In shift mode those registers are clocked from the partition's core_clk pin through its
@@ -49,14 +83,8 @@ if {[llength [info commands ::sta::pin_sim_logic_value]]} {
 # hold and the largest for setup; they lie about 4 ps apart at one corner. Before the tree it is 0.
 source /opt/signoff/sdc.tcl
 lassign [::clock_arrival::measure scan_clk] name pins means
-if {[dict size $means]} {
-    # A flat netlist clocks the port registers through the mux itself, and scan_clk_port reaches none.
-    set port_views [lmap partition {u_port0 u_port1 u_port2 u_port3} {
-        expr {[get_property [get_cells $partition] is_hierarchical] ? [continue] : $partition}
-    }]
-}
+# A flat netlist clocks the port registers through the mux itself, and scan_clk_port reaches none.
 if {[dict size $means] && [llength $port_views]} {
-    set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/lbs_port_views"}]
     set insertion_report $views/lbs_port_shift_clock.rpt
     if {![file readable $insertion_report]} {
         error "murcia_lbs shift constraints: no $insertion_report"

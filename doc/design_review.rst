@@ -281,3 +281,16 @@ Findings of the layout
      - The incremental global route starts before each repair and ends after
        the legalization that follows it.
      - routing stage of the next full run of each level
+   * - L6
+     - In shift mode the partitions' views kept the functional hold checks at
+       their input pins, which inside the partition end at scan flops' D pins
+       that the scan mux deselects. CR1's top added 802 hold cells in the tree
+       stage's shift round and 267 in the routed one, and 1,063 hold buffers
+       then put MAC inputs past the top's 40 ps at SS, so the budget stage
+       stopped.
+     - serious
+     - The abstract stage lists the inputs whose functional endpoints are all
+       deselected D pins (306 of 327), and the top's shift SDC cuts the checks
+       at those view pins. On CR1's tree-stage database the shift round then
+       found +4.4 ps at FF and added 3 cells.
+     - the top's next full run; scan shift simulation

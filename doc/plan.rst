@@ -470,6 +470,18 @@ port inputs for those D checks: 897 hold cells at the partition's tree stage
 in F5 against 16 with it (F7), and in F6 three hold buffers on ``tx_ready``
 ahead of its fan-out cost 35.7 ps of setup at SS.
 
+The partition's timing views keep the functional checks at its input pins, so
+the top would still repair shift-mode hold for them. The abstract stage
+therefore lists every partition input whose functional hold paths all end at
+D pins that the cut above deselects (306 of the 327 inputs of CR1's partition:
+the MAC inputs, ``tx_ready``, the fabric, flow-control and register-bus inputs
+and ``core_rst_n``), and the top's shift SDC cuts the checks at those view
+pins. The list follows from the same case analysis, so the proof and the
+assertion are the same as for the cut inside the partition. Without it, CR1's
+top added 802 hold cells in the tree stage's shift round and 267 in the routed
+one, mostly on the MAC inputs, which then ran past the top's 40 ps of input
+budget at SS.
+
 Port and core clocks are asynchronous.
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
 period at most, with ``set_false_path -hold``, and no clock groups are used.

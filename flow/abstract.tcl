@@ -192,6 +192,20 @@ if {$clocks eq "propagated"} {
     file rename -force $views/${lib_name}_clock.rpt.tmp $views/${lib_name}_clock.rpt
 }
 
+# FUNCTIONAL ENDPOINTS OF THE INPUTS
+# The endpoints of each input's hold paths in functional mode, for the shift-mode cut below. They
+# are found here, before the shift-mode case analysis moves the port registers onto core_clk. An
+# input with none (a clock, or one cut for hold already) is left alone there.
+if {$view eq "SS"} {
+    set input_endpoints {}
+    foreach port [all_inputs] {
+        dict set input_endpoints [get_name $port] [lmap path [find_timing_paths -from $port -path_delay min \
+                -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            get_full_name [get_property $path endpoint]
+        }]
+    }
+}
+
 # SHIFT-MODE PORT REGISTERS
 # In shift mode the port-clock mux hands the core_clk pin's clock to the port tree. The top's shift
 # constraints clock the port_clk pin of this view at the mean written here.
@@ -208,6 +222,46 @@ if {$clocks eq "propagated" && [info exists abstract(port_mux)]} {
     puts [format "abstract: %s shift-mode port registers %.1f to %.1f ps from the core_clk pin (mean %.1f)" \
         $view [lindex $times 0] [lindex $times end] $shift_mean]
     file rename -force $views/${lib_name}_shift_clock.rpt.tmp $views/${lib_name}_shift_clock.rpt
+}
+
+# SHIFT-MODE INPUTS INTO DESELECTED D PINS
+# With scan_en at 1 every stitched scan flop takes SI, and the partition's shift constraints cut
+# its D checks. An input whose every endpoint is such a D pin has no path that shift mode uses, yet
+# the view keeps its functional checks, so the top's shift constraints cut the checks at that pin.
+# The list is structural and the same at every corner, so the slow corner's session writes it.
+if {$view eq "SS"} {
+    set_case_analysis 1 [get_ports $scan(enable)]
+    set_case_analysis 1 [get_ports test_mode]
+    set deselected {}
+    foreach flop [get_cells -hierarchical -filter "ref_name == $scan(scan_flop)"] {
+        if {[sta::pin_sim_logic_value [get_pins -of_objects $flop -filter "lib_pin_name == SE"]] eq "1"} {
+            dict set deselected [get_full_name [get_pins -of_objects $flop -filter "lib_pin_name == D"]] 1
+        }
+    }
+
+    set cut {}
+    dict for {name endpoints} $input_endpoints {
+        if {![llength $endpoints]} {
+            continue
+        }
+        set used 0
+        foreach pin $endpoints {
+            if {![dict exists $deselected $pin]} {
+                set used 1
+                break
+            }
+        }
+        if {!$used} {
+            lappend cut $name
+        }
+    }
+    set out [open $views/${design}_shift_cut.rpt.tmp w]
+    foreach name $cut {
+        puts $out "shift cut $name"
+    }
+    close $out
+    file rename -force $views/${design}_shift_cut.rpt.tmp $views/${design}_shift_cut.rpt
+    puts "abstract: [llength $cut] of [llength [all_inputs]] inputs reach only deselected D pins in shift mode"
 }
 
 # CLOCK TREE PATHS OF IDEAL CLOCKS

@@ -8,7 +8,7 @@ TOP_OPENROAD   := QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -no
 TOP_ENV        := BUILD_DIR=$(TOP) VIEWS_DIR=$(TOP_VIEWS) DESIGN_CONFIG=flow/murcia_lbs.cfg.tcl
 TOP_CFG        := flow/murcia_lbs.cfg.tcl flow/common.tcl
 TOP_SDC        := constraints/murcia_lbs_func.sdc constraints/murcia_lbs_shift.sdc constraints/murcia_lbs_common.tcl \
-                  $(TOP_VIEWS)/lbs_port_shift_clock.rpt
+                  $(TOP_VIEWS)/lbs_port_shift_clock.rpt $(TOP_VIEWS)/lbs_port_shift_cut.rpt
 TOP_RTL        := $(shell tclsh flow/rtl_files.tcl rtl murcia_lbs 2>/dev/null)
 TOP_IMAGE      := runs/murcia_lbs_place.png
 TOP_LIBS       := $(TOP_VIEWS)/lbs_port_SS.lib $(TOP_VIEWS)/lbs_port_TT.lib $(TOP_VIEWS)/lbs_port_FF.lib
@@ -91,7 +91,8 @@ $(TOP_VIEWS)/lbs_port.lef: $(TOP_VIEWS)/abstract.sum
 	fi
 	@grep "^abstract:" $(TOP_LOGS)/0_abstract.log || true
 
-$(TOP_LIBS) $(TOP_VIEWS)/lbs_port_clock.rpt $(TOP_VIEWS)/lbs_port_shift_clock.rpt: $(TOP_VIEWS)/lbs_port.lef
+$(TOP_LIBS) $(TOP_VIEWS)/lbs_port_clock.rpt $(TOP_VIEWS)/lbs_port_shift_clock.rpt $(TOP_VIEWS)/lbs_port_shift_cut.rpt: \
+    $(TOP_VIEWS)/lbs_port.lef
 
 # SYNTHESIS
 $(TOP)/1_synth.sum: $(TOP_RTL) $(TOP_VIEWS)/lbs_port_SS.lib $(TOP_SHARED)/synth.tcl flow/rtl_files.tcl $(TOP_CFG) top-always
