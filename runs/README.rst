@@ -512,6 +512,39 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
      - 0 (outside stock classes)
      - 4,523.4
      - 
+   * - RL1
+     - lbs_port
+     - 39a1067, on CR1
+     - sign-off with ``--release`` (PASS)
+     - +14.6
+     - 0.0
+     - +5.0 FF
+     - 
+     - 0 (outside stock classes)
+     - 4,523.4
+     - 
+   * - CR1
+     - murcia_lbs
+     - 8f35daa, clean checkout, on CR1's partition
+     - 8_3_eco, stopped: 1,063 hold buffers over the MAC inputs' 40 ps
+     - +9.8
+     - 0.0
+     - +9.5 SS, +4.8 FF
+     - 0
+     - 0 router violations
+     - 3,822.3 at route (cells only)
+     - 23,280 at route
+   * - TF8
+     - murcia_lbs
+     - be68336, on CR1's partition
+     - running at this commit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -527,6 +560,9 @@ Records
   checks (C1, C2, TR1, TS1, C3, TR2, TS2, the top on the rebuilt partition C4, TR3, TF3,
   TS3, on the signed-off partition C5, TR4, TF4, TS4, flat timing with one joined SPEF, and on
   F5 C6, TR5, TF5, TS5, TF6, TS6, TF7 and TS7).
+- ``clean_run.rst``: CR1, both levels in one ``make signoff`` from a clean checkout, the
+  partition's sign-off CS1 and release run RL1, and the top's stop at its budget stage with the
+  shift-mode cut that followed.
 - ``murcia_lbs_ir.rst``: the top's grid under the sign-off command's IR charge, three attempts
   judged on the placed top.
 - ``bench.rst``: the bench's throughput miss in ``test=mix`` and the room limit that cured it.
