@@ -9,11 +9,18 @@ above their partitions, and the chip's clock, register master and test
 controller on the south edge. Function, pins and registers are in
 Murcia-LBS interface and Murcia-LBS design plan.
 
-Every figure in these notes is from the partition's layout F5 and the top's
-layout TF6, from their sign-off runs S8 and TS6, or from the project's own
-checks and scripts run on F5 and TF6, and each one names its run. They hold
-for these layouts only and are replaced by a later run's figures when the
-layouts change.
+The partition's figures in these notes are from the clean run CR1, which
+built both levels in one ``make signoff`` from a fresh checkout, and from CS1,
+the sign-off run that judged CR1's partition and recorded its figures. CR1
+stopped in the top's ECO stage ``8_3_eco`` (see port_clk0 to port_clk3), so it
+left no finished top, no hand-off and no results of the own checks. The top's
+figures, those measured over both levels at once (flat timing, the clock tree
+across the hierarchy, the stacked IR drop and the hand-off) and those of the
+own checks are therefore still from the top's layout TF6, which was built on
+the partition's earlier layout F5, from TF6's sign-off run TS6, or from the
+project's own checks and scripts run on F5 and TF6. Each figure names its
+run. The figures hold for these layouts only and are replaced by a later run's
+figures when the layouts change.
 
 Outlines
 --------
@@ -21,7 +28,7 @@ Outlines
 ============ ======================= =========== ============================= =====
 Level        Die (um)                Area (um2)  Core (um)                     Run
 ============ ======================= =========== ============================= =====
-lbs_port     95.364 x 91.26          8,702.9     93.204 x 89.10                F5
+lbs_port     95.364 x 91.26          8,702.9     93.204 x 89.10                CR1
 murcia_lbs   407.754 x 181.17        73,872.8    405.594 x 177.93              TF6
 ============ ======================= =========== ============================= =====
 
@@ -38,8 +45,8 @@ Pins of lbs_port
 
 The MAC side is the north edge. The port pins lie in the partition's port
 order, the rx group in the west half and the tx group in the east half, with
-``port_clk`` and ``port_rst_n`` between them (F5, ``make handoff``, outline
-report).
+``port_clk`` and ``port_rst_n`` between them (CR1, the abstract
+``lbs_port.lef`` of the views, unchanged from F5's hand-off).
 
 ====================== ====== ===== ================= ======
 North edge             Dir    Pins  x (um)            Pitch
@@ -181,11 +188,11 @@ of the hand-off, TF6).
 
 Inside the top, each partition's ``core_clk`` pin is reached at 243.4 to
 248.2 ps at SS, 183.4 to 187.5 ps at TT and 151.1 to 155.0 ps at FF (TF6's
-finish report). The partition's own registers follow its pin by 261.0 to
-310.2 ps at SS (mean 278.6), 180.5 to 216.5 ps at TT (mean 193.9) and 136.0 to
-164.7 ps at FF (mean 147.3), with a BUFx4 at the pin (F5). Its views give the
-means as 242.7, 173.5 and 134.6 ps with a sharp edge, and the top's tree is
-balanced against those (``lbs_port_clock.rpt``, F5).
+finish report). The partition's own registers follow its pin by 262.4 to
+308.6 ps at SS (mean 278.0), 181.2 to 215.5 ps at TT (mean 193.5) and 136.4 to
+163.9 ps at FF (mean 146.9), with a BUFx4 at the pin (CR1's finish report). Its
+views give the means as 242.1, 173.0 and 134.2 ps with a sharp edge, and the
+top's tree is balanced against those (``lbs_port_clock.rpt``, CR1).
 
 port_clk0 to port_clk3
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -202,18 +209,22 @@ at its own.
 
 The edge that these budgets count from reaches the port registers through the
 top's wire (7.1 ps at SS, 4.5 ps at TT and 3.4 ps at FF, TF6's finish report)
-and the partition's port tree (335.0 to 360.2 ps at SS, mean 345.8; 227.3 to
-249.1 ps at TT, mean 233.9; 165.7 to 188.2 ps at FF, mean 172.4, F5). A MAC
-that launches on its own copy of the clock must balance that copy against
-about 353 ps at SS, 238 ps at TT and 176 ps at FF from our pin, or count the
-difference inside its 400 ps.
+and the partition's port tree (334.0 to 351.4 ps at SS, mean 344.1; 226.0 to
+240.2 ps at TT, mean 232.8; 164.8 to 179.6 ps at FF, mean 171.6, CR1's finish
+report). A MAC that launches on its own copy of the clock must balance that
+copy against about 351 ps at SS, 237 ps at TT and 175 ps at FF from our pin
+(TF6's wire with CR1's port tree), or count the difference inside its 400 ps.
 
 The partition closes its port paths against 440 ps, the other 40 ps being the
 top's port buffer and wire. In TF6 the top's ECO stage ``8_3_eco`` took out
 the 66 hold buffers that had put MAC inputs past those 40 ps at SS. The stage
 does not measure the inputs again afterwards, and flat timing of F5 and TF6
-meets setup at SS with +0.20 ps to spare. The MAC holds its port clock low in
-shift mode and holds ``port_rst_nP`` low while the clock starts or stops.
+meets setup at SS with +0.20 ps to spare. In CR1 the stage found 568 MAC
+inputs, on all four ports, at 59.8 to 116.8 ps at SS from the port's first load
+to the partition pin, with 1,063 of the top's hold buffers on those paths. It
+stops when more than 80 are to be taken out, so CR1 has no finished top. The
+MAC holds its port clock low in shift mode and holds ``port_rst_nP`` low while
+the clock starts or stops.
 
 scan_clk and shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -225,9 +236,9 @@ tree. The top's registers then see it at 486.6 to 549.0 ps at SS (mean 515.3),
 carry it in, and inside each partition the port-clock mux
 ``u_port_clk_mux.u_mux`` drives the port tree from that pin, so every flop
 shifts on ``scan_clk``. In the partition's sign-off run the port registers are
-then clocked 367.4 to 392.6 ps after its ``core_clk`` pin at SS (mean 378.2),
-99.6 ps after the mean of its core registers, 62.8 ps after it at TT and
-42.7 ps after it at FF (S8).
+then clocked 366.3 to 383.8 ps after its ``core_clk`` pin at SS (mean 376.4),
+98.4 ps after the mean of its core registers, 62.1 ps after it at TT and
+42.3 ps after it at FF (CS1).
 
 Both muxes are plain AO22 cells with a static select, so ``test_mode`` changes
 only while ``core_clk``, ``scan_clk`` and the four port clocks are low. The
@@ -239,11 +250,11 @@ where the view shows the port tree's root, at the arrival of ``scan_clk`` at the
 same partition's ``core_clk`` pin plus the port registers' mean insertion from
 that pin through the port-clock mux. The abstract stage measures that insertion
 at each corner and writes it beside the views
-(``lbs_port_shift_clock.rpt``); on F5 it is 346.3, 238.6 and 178.6 ps at SS, TT
-and FF, 104, 65 and 44 ps after the core registers' mean. The hand-off SDCs of
-the top carry the resulting latency as numbers. Both levels' shift SDCs cut the
-checks at the D input of every scan flop whose SE is held at 1, since the scan
-mux then passes SI, and every scan flop is stitched.
+(``lbs_port_shift_clock.rpt``). On CR1 it is 344.5, 237.4 and 177.7 ps at SS,
+TT and FF, 102.4, 64.4 and 43.5 ps after the core registers' mean. The
+hand-off SDCs of the top carry the resulting latency as numbers. Both levels'
+shift SDCs cut the checks at the D input of every scan flop whose SE is held
+at 1, since the scan mux then passes SI, and every scan flop is stitched.
 
 Routing and power
 -----------------
@@ -293,7 +304,7 @@ Part                                 Limit  VDD               VSS               
 ``lbs_port``, own check              1%     0.72% (5.05 mV)   0.81% (5.69 mV)   ``ir_drop`` on F5
 ``murcia_lbs`` to the partitions     2%     1.59% (11.10 mV)  1.74% (12.20 mV)  ``ir_drop`` on TF6
 both levels stacked                  3%     2.31% (16.15 mV)  2.56% (17.89 mV)  ``ir_drop`` on F5, TF6
-``lbs_port``, sign-off               1%     0.66%             0.69%             S8
+``lbs_port``, sign-off               1%     0.66% (4.6 mV)    0.69% (4.8 mV)    CS1
 ``murcia_lbs``, sign-off             2%     4.30% (30.1 mV)   2.62% (18.4 mV)   TS6
 ==================================== ====== ================= ================= ======================
 
@@ -382,11 +393,12 @@ murcia_lbs   76        16p to 16p + 15: partition p's chains,       34,312      
                        64 to 74: 440, 75: 432                                      the partitions' own
 ============ ========= ============================================ ============== ===================
 
-The lengths are the scan stage's (F5 keeps the partition's placement, and TF6
-is built on C6's). Every chain has at most 700 flops and lies in one level and
-one clock domain. Each SDFHx1 stage inverts, so a chain of even length comes
-out uninverted. The shift test ``make scan-shift`` passes on every chain of
-both levels. The top's chains come out on ``scan_in`` and ``scan_out`` 0 to 75
+The lengths are those of CR1's scan stage at both levels. Every chain has at
+most 700 flops and lies in one level and one clock domain. Each SDFHx1 stage
+inverts, so a chain of even length comes out uninverted. The shift test
+``make scan-shift`` passed on every chain of both levels on the placements
+under F5 and TF6. CR1 stopped before the test, so it has not run on CR1's
+placements. The top's chains come out on ``scan_in`` and ``scan_out`` 0 to 75
 of the south edge, bits 16p to 16p + 15 for partition p and 64 to 75 for the
 top's own flops.
 
@@ -409,25 +421,27 @@ that are not buffers, and sorts it by those loads: macro inputs first, then
 scan inputs (SI pins), then boundary inputs when the chain starts at an input
 port, and other paths. It then reads the worst hold of each mode and corner
 from the sign-off run of that database, whose report must name the database's
-checksum among its inputs. The account of F5 with S8 and of TF6 with TS6:
+checksum among its inputs. The account of CR1's partition with CS1, and of
+TF6 with TS6 since CR1 has no finished top:
 
 ============ ======= ======= ========================== ======= =========== ============ ==========
 Level        Run     Buffers Area                       Macro   Scan inputs Boundary     Other
                                                         inputs              inputs
 ============ ======= ======= ========================== ======= =========== ============ ==========
-lbs_port     F5, S8  4,690   341.9 of 4,586.6 um2,      0       2,874       1,473        343
-                             7.45% (limit under 8%)             (209.5 um2) (107.4 um2)  (25.0 um2)
+lbs_port     CR1,    3,671   267.6 of 4,512.2 um2,      0       2,732       939          0
+             CS1             5.93% (limit under 8%)             (199.2 um2) (68.5 um2)   (0.0 um2)
 murcia_lbs   TF6,    1,446   105.4 of 3,763.8 um2,      50      1,218       0            178
              TS6             2.80% (limit under 8%)     (3.6    (88.8 um2)               (13.0 um2)
                                                         um2)
 ============ ======= ======= ========================== ======= =========== ============ ==========
 
-Of the partition's 1,473 boundary buffers, 1,090 are on the MAC inputs
-(``rx_data`` 993, ``rx_side`` 90, ``rx_valid`` 4, ``tx_ready`` 3), inside the
-440 ps that the partition closes against, and 383 on the fabric, flow-control
-and register-bus inputs. The partition puts no hold buffer on a macro input.
-At the top none is left on a boundary input since ``8_3_eco``, and the 50 on
-macro inputs are the bank macros' write inputs.
+Of the partition's 939 boundary buffers in CR1, 557 are on the MAC inputs
+(``rx_data`` 510, ``rx_side`` 46, ``rx_valid`` 1), inside the 440 ps that the
+partition closes against, and 382 on the fabric, flow-control and register-bus
+inputs. The partition puts no hold buffer on a macro input, and the rest of
+its hold buffers all feed scan inputs. At the top of TF6 none is left on a
+boundary input since ``8_3_eco``, and the 50 on macro inputs are the bank
+macros' write inputs.
 
 Worst hold slack by mode and corner, from the runs' timing reports:
 
@@ -437,31 +451,31 @@ Worst hold slack by mode and corner, from the runs' timing reports:
 
    * - Mode
      - Corner
-     - ``lbs_port`` (S8)
+     - ``lbs_port`` (CS1)
      - ``murcia_lbs`` (TS6)
    * - func
      - SS
-     - +21.9 ps at ``u_assembler.tag[10].tag_value[2]/SI``
+     - +15.4 ps at ``u_assembler.voq[0].u_state.crd_in/D``
      - +12.2 ps at ``u_bank3.desc_rows[362]/SI``
    * - func
      - TT
-     - +9.6 ps at ``fab_rx_data_reg[2]/D``
+     - +9.1 ps at ``u_assembler.voq[2].u_state.crd_in/D``
      - +11.1 ps at ``u_bank1.desc_rows[165]/SI``
    * - func
      - FF
-     - +4.9 ps at ``u_ingress.entry[8].word[62]/SI``
+     - +5.0 ps at ``u_ingress.entry[3].word[34]/SI``
      - +5.0 ps at ``u_bank0.u_ram_low.u_macro/wdata_in[22]``
    * - shift
      - SS
-     - +22.3 ps at ``tx_data_q[74]/D``
+     - +21.6 ps at ``u_ingress.entry[0].word[102]/SI``
      - +11.0 ps at ``u_bank3.desc_rows[362]/SI``
    * - shift
      - TT
-     - +12.4 ps at ``u_reseq.u_cell_buffer.g_row[8].row_data[7]/SI``
+     - +13.2 ps at ``u_ingress.entry[7].word[125]/SI``
      - +11.1 ps at ``u_bank1.desc_rows[165]/SI``
    * - shift
      - FF
-     - +4.9 ps at ``u_ingress.entry[8].word[62]/SI``
+     - +5.0 ps at ``u_ingress.entry[3].word[34]/SI``
      - +5.0 ps at ``u_bank0.u_ram_low.u_macro/wdata_in[22]``
 
 Hand-off files
@@ -537,9 +551,9 @@ Limits of the views
   constraints put the port registers at their mean shift-mode arrival, as
   described under scan_clk and shift mode, so a port register away from that
   mean is timed within half the port tree's skew.
-- The Liberty area is the cells' area (5,697.5 um2 for ``lbs_port`` and
-  28,775.9 um2 for ``murcia_lbs``), not the outline. The LEF gives the
-  outline.
+- The Liberty area is the cells' area (5,623.2 um2 for ``lbs_port`` in CR1's
+  views and 28,775.9 um2 for ``murcia_lbs`` in TF6's), not the outline. The
+  LEF gives the outline.
 - The views are written with a sharp edge at every input, without the BUFx4
   of the SDCs, and the register latencies beside them are measured that way.
   Where the top's clock driver and the 53 um net to the partition's root
