@@ -223,6 +223,9 @@ meets setup at SS with +0.20 ps to spare. In CR1 the stage found 568 MAC
 inputs, on all four ports, at 59.8 to 116.8 ps at SS from the port's first load
 to the partition pin, with 1,063 of the top's hold buffers on those paths. It
 stops when more than 80 are to be taken out, so CR1 has no finished top. The
+buffers came from the top's shift-mode hold repair of the functional checks at
+the partitions' input pins, which shift mode never uses, and the top's shift
+constraints now cut those checks (see scan_clk and shift mode). The
 MAC holds its port clock low in shift mode and holds ``port_rst_nP`` low while
 the clock starts or stops.
 
@@ -254,7 +257,12 @@ at each corner and writes it beside the views
 TT and FF, 102.4, 64.4 and 43.5 ps after the core registers' mean. The
 hand-off SDCs of the top carry the resulting latency as numbers. Both levels'
 shift SDCs cut the checks at the D input of every scan flop whose SE is held
-at 1, since the scan mux then passes SI, and every scan flop is stitched.
+at 1, since the scan mux then passes SI, and every scan flop is stitched. The
+views keep the functional checks at the partition's pins, so the abstract
+stage also lists the inputs whose functional hold paths all end at such D pins
+(``lbs_port_shift_cut.rpt``, 306 of the 327 inputs on CR1), and the top's shift
+SDC cuts the checks at those pins of every partition. A chip-level timer that
+reads the views in shift mode needs the same cut.
 
 Routing and power
 -----------------

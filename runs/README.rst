@@ -537,14 +537,14 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
    * - TF8
      - murcia_lbs
      - be68336, on CR1's partition
-     - running at this commit
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 8_eco, stopped with the session after routing
+     - +17.9 (route)
+     - 0.0
+     - +3.8 SS, -7.1 FF (route)
+     - 0
+     - 0 router violations
+     - 3,764.1 at route (cells only)
+     - 22,481 at route
 
 Records
 -------

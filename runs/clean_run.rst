@@ -136,7 +136,26 @@ round then read::
 
 against 802 cells without the cut. The views and the shift-clock report are unchanged by it. CR1's
 top was not signed off and the own checks did not run, since ``make signoff`` stopped with the
-flow. Run TF8 builds the top again on CR1's partition with the cut (be68336).
+flow.
+
+Run TF8 builds the top again on CR1's partition with the cut (be68336). Its tree stage's shift
+round added the same 3 cells, and the hold buffers that the MAC inputs drive before the
+partitions' pins (``CHECK_DB=DATABASE openroad -exit flow/mac_hold.tcl``) read::
+
+   CR1 8_2_eco.odb:  mac inputs 568, with hold buffers 568, hold buffers on them 836
+   TF8 6_cts.odb:    mac inputs 568, with hold buffers 0, hold buffers on them 0
+   TF8 7_1_grt.odb:  mac inputs 568, with hold buffers 0, hold buffers on them 0
+
+TF8's routing stage then ended with no MAC input buffered, at a smaller hold share than CR1's::
+
+   route: 0 router violations, 0 antenna violations
+   route: 22481 cells, 3764.1 um2, hold buffers 107.6 um2 (2.86%), SLVT 0.14% of cells
+   route: setup WNS 17.9 ps, TNS 0.0 ps at SS; hold 3.8 ps at SS, -7.1 ps at FF
+   TF8 7_route.odb:  mac inputs 568, with hold buffers 0, hold buffers on them 0
+
+against 23,280 cells and 4.34% in CR1. Its functional ECO round had added 211 cells when the
+session ended, and TF8 stopped there. Whether the budget stage passes, and the top's sign-off,
+are for the next run.
 
 Time
 ----

@@ -10,6 +10,8 @@ runs them with eight threads. Up to run F1 the ECO stage was out of the chain (r
 .. image:: lbs_port_route.png
    :width: 300
 
+The picture is the routed partition of the clean run CR1 (``clean_run.rst``).
+
 Run R1
 ------
 

@@ -68,10 +68,15 @@ A stage's `.sum` records its inputs by their paths under the build folder, so
 ## Sign-off
 
 `make signoff` builds both levels to GDS and the hand-off views
-(`build/handoff`), runs `signoff run` for `lbs_port` and then `murcia_lbs`, and
-runs the project's own checks (`make checks`, `make checks-selftest`,
-`make xcheck`, `make scan-shift`). It takes hours. A sign-off run of a level on
-its own, while working:
+(`build/handoff`), runs `signoff run` for both levels and the project's own
+checks (`make checks`, `make checks-selftest`, `make xcheck`,
+`make scan-shift`). The four-state check and the partition's sign-off run
+beside the top's flow, and the top's sign-off beside the own checks, each with
+its log in `build/logs`. It takes about four hours. After a change that moves
+the sign-off figures, `make signoff SIGNOFF_RECORD=1` records them in
+`runs/signoff.csv`, which is then committed; without it the record check
+compares the runs with that file and fails on a moved figure. A sign-off run
+of a level on its own, while working:
 
     signoff run signoff/lbs_port.toml -j 8 --out build/signoff/lbs_port
 

@@ -28,8 +28,9 @@ top stopped at its budget stage: the shift-mode hold repair had buffered every
 MAC input for functional checks at the partitions' view pins that shift mode
 never uses, and 1,063 hold buffers put those inputs past the top's 40 ps. The
 top's shift constraints now cut those checks (be68336), which took the tree
-stage's shift repair from 802 cells to 3 on CR1's database. The top has yet to
-be built and signed off with it, and the release waits for that run
+stage's shift repair from 802 cells to 3 on CR1's database and left no hold
+buffer on a MAC input after routing (run TF8). The top has yet to be finished
+and signed off with it, and the release waits for that run
 ([runs/clean_run.rst](runs/clean_run.rst)).
 
 ## Targets and results
@@ -117,8 +118,10 @@ Closed:
 
 Open:
 
-- The top on CR1's partition with the shift-mode cut (run TF8, started at
-  be68336), its sign-off, the own checks on both levels, and then one clean
+- The top on CR1's partition with the shift-mode cut. Run TF8 (be68336)
+  routed it with no hold buffer on a MAC input, 2.86% of hold buffers and
+  +17.9 ps of setup at SS, and was in its ECO stage at this commit. Then its
+  sign-off, the own checks on both levels, one clean
   `make signoff SIGNOFF_RECORD=1` and the release runs at one commit.
 - Each routed ECO round runs the detailed router's passes over the whole block
   however few nets it changed (9 to 25 minutes a round at twelve threads), so
