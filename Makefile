@@ -62,7 +62,7 @@ ci: lint unit fifo-test spef-test xcheck signoff-function gpl-lbs_port check-flo
 # Both levels from the sources to GDS and hand-off views, the sign-off command at each level and
 # the project's own checks. It takes hours, so it stays outside CI.
 signoff:
-	THREADS=$(THREADS) BUILD=$(BUILD) SIGNOFF_RECORD=$(SIGNOFF_RECORD) flow/signoff_all.sh
+	THREADS=$(THREADS) BUILD=$(BUILD) SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) flow/signoff_all.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -58,19 +58,37 @@ if {[llength $port_views] && [file exists $views/lbs_port_SS.lib]} {
     if {![file readable $cut_report]} {
         error "murcia_lbs shift constraints: no $cut_report"
     }
+    # The MAC's inputs (rx_valid, rx_data, rx_side, tx_ready) are captured at the view on
+    # scan_clk_port, while the top's pins are timed against scan_clk, so their paths cross between
+    # the two clocks. Such a crossing keeps a bound, one core period from the pin as every crossing
+    # has, with its hold check cut. Every other listed pin is captured on scan_clk itself, and both
+    # its checks are cut.
     set in [open $cut_report r]
     set cut_pins {}
+    foreach port {0 1 2 3} {
+        set mac_pins($port) {}
+    }
     foreach line [split [string trim [read $in]] \n] {
         if {![regexp {^shift cut (\S+)$} $line -> name]} {
             error "murcia_lbs shift constraints: unparsed line in $cut_report: $line"
         }
         foreach partition $port_views {
-            lappend cut_pins [get_pins $partition/$name]
+            if {[regexp {^(rx_valid|rx_data\[\d+\]|rx_side\[\d+\]|tx_ready)$} $name]} {
+                lappend mac_pins([string index $partition end]) [get_pins $partition/$name]
+            } else {
+                lappend cut_pins [get_pins $partition/$name]
+            }
         }
     }
     close $in
     if {[llength $cut_pins]} {
         set_false_path -to $cut_pins ;# SE held at 1 inside the partition: only SI is used
+    }
+    foreach port {0 1 2 3} {
+        if {[llength $mac_pins($port)]} {
+            set_max_delay $core_period -ignore_clock_latency -from [port_inputs $port] -to $mac_pins($port)
+            set_false_path -hold -from [port_inputs $port] -to $mac_pins($port) ;# only SI is used
+        }
     }
 }
 

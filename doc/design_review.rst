@@ -292,5 +292,9 @@ Findings of the layout
      - The abstract stage lists the inputs whose functional endpoints are all
        deselected D pins (306 of 327), and the top's shift SDC cuts the checks
        at those view pins. On CR1's tree-stage database the shift round then
-       found +4.4 ps at FF and added 3 cells.
-     - the top's next full run; scan shift simulation
+       found +4.4 ps at FF and added 3 cells. At the 568 MAC-input pins,
+       which ``scan_clk_port`` captures from ``scan_clk``, only hold is cut
+       and the crossing keeps a bound of one core period: CR2, which cut
+       both checks there, failed the command's crossing bound on them.
+     - CR2 (no hold buffer on a MAC input, the budget stage passed);
+       the top's sign-off run on CR2 with the bound; scan shift simulation

@@ -482,6 +482,14 @@ top added 802 hold cells in the tree stage's shift round and 267 in the routed
 one, mostly on the MAC inputs, which then ran past the top's 40 ps of input
 budget at SS.
 
+The MAC inputs among those pins are captured at the view on ``scan_clk_port``,
+while the top's pins are timed against ``scan_clk``, so their paths cross
+between two clocks, and a crossing needs a bound. At those pins only the hold
+check is cut, and the paths from the MAC's pins keep a bound of one core
+period (``set_max_delay -ignore_clock_latency``), as every other crossing
+does. CR2's top, whose shift SDC cut both checks there, failed the sign-off
+command's check of constrained crossings on its 568 such pins.
+
 Port and core clocks are asynchronous.
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
 period at most, with ``set_false_path -hold``, and no clock groups are used.

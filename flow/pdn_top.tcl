@@ -174,6 +174,50 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# V7 CUTS ON AN M8 EDGE
+# The deck wants every V7 cut inside M7 and M8, and as tall as the M8 strap it meets. Where a bank
+# macro's grid ends its M7 straps 17 nm inside the core's VSS M8 strap above the strip, pdngen still
+# puts a one-cut via in that sliver, which stands 15 nm out of the M8 strap (V7.AUX.1, CR2: 302
+# vias). Such vias are removed: the bank's M7 straps keep their full-height vias to the M8 straps
+# over the strip, and the partitions' M7 straps reach the same M8 strap through vias of their own.
+set m8 [$tech findLayer M8]
+foreach net_name {VDD VSS} {
+    set m8_boxes {}
+    set v7_boxes {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[$via getBottomLayer] eq $m7 && [$via getTopLayer] eq $m8} {
+                    lappend v7_boxes $box
+                }
+            } elseif {[$box getTechLayer] eq $m8} {
+                lappend m8_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set removed 0
+    foreach box $v7_boxes {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set inside 0
+        foreach strap $m8_boxes {
+            lassign $strap x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+    puts "pdn: $net_name: [llength $v7_boxes] V7 vias, $removed outside the M8 straps removed"
+}
+
 # CHECKS
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $build/pdn_$net.rpt

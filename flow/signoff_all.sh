@@ -10,9 +10,16 @@ threads=${THREADS:-8}
 build=${BUILD:-build}
 
 # With SIGNOFF_RECORD=1 both sign-off runs write their figures to runs/signoff.csv, which is then
-# committed. Without it the runs compare their figures with that file.
+# committed. Without it the runs compare their figures with that file. SIGNOFF_RELEASE=1 makes
+# both runs release runs (--release), which compare with the committed figures and hold the
+# release bars; the two options exclude each other.
 record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ] && [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    echo "signoff: SIGNOFF_RECORD and SIGNOFF_RELEASE exclude each other" >&2
+    exit 2
+fi
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && record=(--release)
 logs=$build/logs
 mkdir -p "$logs"
 failed=""
@@ -78,7 +85,7 @@ if flow final-lbs_port; then
     if flow final-murcia_lbs handoff; then
         start_part checks make checks CHECK_JOBS=3
         # Two recording runs must not write runs/signoff.csv at once.
-        [ ${#record[@]} -gt 0 ] && wait_part signoff_lbs_port
+        [ "${SIGNOFF_RECORD:-0}" = 1 ] && wait_part signoff_lbs_port
         start_part signoff_murcia_lbs signoff run signoff/murcia_lbs.toml "${record[@]}" -j "$threads" --out "$build/signoff/murcia_lbs"
         part scan_shift make scan-shift || failed="$failed scan-shift"
         collect

@@ -41,10 +41,20 @@ proc partition_sdc::read_records {sdc} {
         }
         proc get_ports {args} { return [objects port $args] }
         proc get_pins {args} { return [objects pin $args] }
-        proc get_cells {args} { return [objects cell $args] }
+        # -quiet changes nothing for a token.
+        proc get_cells {args} { return [objects cell [lsearch -all -inline -not -exact $args -quiet]] }
         proc get_nets {args} { return [objects net $args] }
         proc get_clocks {args} { return [objects clock $args] }
         proc get_lib_cells {args} { return [objects lib_cell $args] }
+        # The flat netlist holds every partition copy as a hierarchical instance, never as a view,
+        # so an SDC that asks whether a partition is a view is told that it is not.
+        proc get_property {object property} {
+            if {$property eq "is_hierarchical" && [llength $object] == 1
+                && [lindex $object 0 0] eq "cell"} {
+                return 1
+            }
+            error "no rule for get_property $object $property"
+        }
         proc all_clocks {} { return {{clock *}} }
         proc all_inputs {} { return {{port all_inputs}} }
         proc all_outputs {} { return {{port all_outputs}} }

@@ -75,7 +75,10 @@ beside the top's flow, and the top's sign-off beside the own checks, each with
 its log in `build/logs`. It takes about four hours. After a change that moves
 the sign-off figures, `make signoff SIGNOFF_RECORD=1` records them in
 `runs/signoff.csv`, which is then committed; without it the record check
-compares the runs with that file and fails on a moved figure. A sign-off run
+compares the runs with that file and fails on a moved figure.
+`make signoff SIGNOFF_RELEASE=1` makes both sign-off runs release runs
+(`--release`) against the committed figures, so that one clean run at the
+release commit gives the release's SIGNOFF lines. A sign-off run
 of a level on its own, while working:
 
     signoff run signoff/lbs_port.toml -j 8 --out build/signoff/lbs_port
