@@ -60,9 +60,10 @@ if {[llength $port_views] && [file exists $views/lbs_port_SS.lib]} {
     }
     # The MAC's inputs (rx_valid, rx_data, rx_side, tx_ready) are captured at the view on
     # scan_clk_port, while the top's pins are timed against scan_clk, so their paths cross between
-    # the two clocks. Such a crossing keeps a bound, one core period from the pin as every crossing
-    # has, with its hold check cut. Every other listed pin is captured on scan_clk itself, and both
-    # its checks are cut.
+    # the two clocks. Such a crossing keeps a bound, one period of the two shift clocks, with its
+    # hold check cut. (One core period can't hold it: the pins' input delays count from the top
+    # registers' mean arrival of scan_clk, about 500 ps at SS, which the bound does not ignore.)
+    # Every other listed pin is captured on scan_clk itself, and both its checks are cut.
     set in [open $cut_report r]
     set cut_pins {}
     foreach port {0 1 2 3} {
@@ -86,7 +87,7 @@ if {[llength $port_views] && [file exists $views/lbs_port_SS.lib]} {
     }
     foreach port {0 1 2 3} {
         if {[llength $mac_pins($port)]} {
-            set_max_delay $core_period -ignore_clock_latency -from [port_inputs $port] -to $mac_pins($port)
+            set_max_delay $scan_period -ignore_clock_latency -from [port_inputs $port] -to $mac_pins($port)
             set_false_path -hold -from [port_inputs $port] -to $mac_pins($port) ;# only SI is used
         }
     }

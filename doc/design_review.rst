@@ -294,7 +294,28 @@ Findings of the layout
        at those view pins. On CR1's tree-stage database the shift round then
        found +4.4 ps at FF and added 3 cells. At the 568 MAC-input pins,
        which ``scan_clk_port`` captures from ``scan_clk``, only hold is cut
-       and the crossing keeps a bound of one core period: CR2, which cut
+       and the crossing keeps a bound of one shift period: CR2, which cut
        both checks there, failed the command's crossing bound on them.
      - CR2 (no hold buffer on a MAC input, the budget stage passed);
        the top's sign-off run on CR2 with the bound; scan shift simulation
+   * - L7
+     - The top's grid: where the bank macros' grids end their M7 straps
+       17 nm inside the VSS M8 strap above the strip, pdngen put a one-cut
+       V7 via into that sliver, 15 nm out of the M8 strap. CR2's sign-off
+       found 91 in its sample of the deck's windows (V7.AUX.1); the database
+       holds 302.
+     - serious
+     - The grid stage removes every V7 via that lies outside the M8 straps
+       of its net, and prints how many it removed.
+     - the top's next full run (sign-off drc and ir)
+   * - L8
+     - The flat timing check reads the top's SDC in an interpreter that only
+       records SDC commands. The shift-mode cut at the view pins asks
+       ``get_cells -quiet`` and ``get_property is_hierarchical``, for which
+       the reader had no rule, so the check's shift-mode sessions stopped in
+       CR2.
+     - minor
+     - The reader answers that every partition copy is hierarchical in the
+       flat netlist, so the cut at view pins is left out of flat timing, and
+       still stops on any other query it has no rule for.
+     - ``make check-flat_timing`` on CR2's layouts

@@ -485,9 +485,10 @@ budget at SS.
 The MAC inputs among those pins are captured at the view on ``scan_clk_port``,
 while the top's pins are timed against ``scan_clk``, so their paths cross
 between two clocks, and a crossing needs a bound. At those pins only the hold
-check is cut, and the paths from the MAC's pins keep a bound of one core
-period (``set_max_delay -ignore_clock_latency``), as every other crossing
-does. CR2's top, whose shift SDC cut both checks there, failed the sign-off
+check is cut, and the paths from the MAC's pins keep a bound of one period
+of the shift clocks (``set_max_delay -ignore_clock_latency``, 10 ns). One core
+period would not hold, since the pins' input delays count from the top
+registers' mean arrival of ``scan_clk``, about 500 ps at SS. CR2's top, whose shift SDC cut both checks there, failed the sign-off
 command's check of constrained crossings on its 568 such pins.
 
 Port and core clocks are asynchronous.
