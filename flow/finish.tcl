@@ -132,16 +132,23 @@ puts [format "final: %d cells, %.1f um2, hold buffers %.1f um2 (%.2f%%), SLVT %.
 
 # CLOCKS
 set clock_log [open $build/final_clock.rpt w]
+# A level without a clock of that name (the top has port_clk0 to port_clk3, which reach only the
+# partitions) is left out, since all_registers -clock then gives every register. Only the RAM
+# macros count as macros here: the top's partitions are blocks too, with a clock pin per domain.
 foreach clock {core_clk port_clk} {
+    if {![llength [get_clocks -quiet $clock]]} {
+        continue
+    }
     foreach scene $finish(corners) {
         set times {}
         set macro_times {}
         foreach pin [all_registers -clock $clock -clock_pins] {
             set arrival [clock_arrival $pin $scene]
-            if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+            if {[$master getName] eq $floorplan(macro)} {
                 lappend macro_times $arrival
                 puts $clock_log [format "%s %s %s %.1f ps" $clock $scene [get_full_name $pin] $arrival]
-            } else {
+            } elseif {![$master isBlock]} {
                 lappend times $arrival
             }
         }
