@@ -53,43 +53,29 @@ foreach partition {u_port0 u_port1 u_port2 u_port3} {
     }
 }
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/lbs_port_views"}]
+set view_cut 0
 if {[llength $port_views] && [file exists $views/lbs_port_SS.lib]} {
+    set view_cut 1
     set cut_report $views/lbs_port_shift_cut.rpt
     if {![file readable $cut_report]} {
         error "murcia_lbs shift constraints: no $cut_report"
     }
-    # The MAC's inputs (rx_valid, rx_data, rx_side, tx_ready) are captured at the view on
-    # scan_clk_port, while the top's pins are timed against scan_clk, so their paths cross between
-    # the two clocks. Such a crossing keeps a bound, one period of the two shift clocks, with its
-    # hold check cut. (One core period can't hold it: the pins' input delays count from the top
-    # registers' mean arrival of scan_clk, about 500 ps at SS, which the bound does not ignore.)
-    # Every other listed pin is captured on scan_clk itself, and both its checks are cut.
+    # The MAC's inputs among them (rx_valid, rx_data, rx_side and tx_ready) are captured at the
+    # view on scan_clk_port, and the ports below are timed against that clock too, so every cut
+    # path lies inside one clock.
     set in [open $cut_report r]
     set cut_pins {}
-    foreach port {0 1 2 3} {
-        set mac_pins($port) {}
-    }
     foreach line [split [string trim [read $in]] \n] {
         if {![regexp {^shift cut (\S+)$} $line -> name]} {
             error "murcia_lbs shift constraints: unparsed line in $cut_report: $line"
         }
         foreach partition $port_views {
-            if {[regexp {^(rx_valid|rx_data\[\d+\]|rx_side\[\d+\]|tx_ready)$} $name]} {
-                lappend mac_pins([string index $partition end]) [get_pins $partition/$name]
-            } else {
-                lappend cut_pins [get_pins $partition/$name]
-            }
+            lappend cut_pins [get_pins $partition/$name]
         }
     }
     close $in
     if {[llength $cut_pins]} {
         set_false_path -to $cut_pins ;# SE held at 1 inside the partition: only SI is used
-    }
-    foreach port {0 1 2 3} {
-        if {[llength $mac_pins($port)]} {
-            set_max_delay $scan_period -ignore_clock_latency -from [port_inputs $port] -to $mac_pins($port)
-            set_false_path -hold -from [port_inputs $port] -to $mac_pins($port) ;# only SI is used
-        }
     }
 }
 
@@ -143,11 +129,17 @@ if {[dict size $means] && [llength $port_views]} {
 
 # PORTS
 # Every pin is timed against scan_clk with the functional budgets, counted from the mean arrival
-# at the top's registers.
+# at the top's registers. The MAC's inputs are the exception where the partitions are views: they
+# reach only the partitions' port pins, which scan_clk_port captures, so they are timed against
+# scan_clk_port, as they are against the port clock in functional mode. Without that a path from
+# such a pin would cross from scan_clk to scan_clk_port, and its cut above would leave the
+# crossing unbounded (CR2). Without the views (the flat netlist, an early run) scan_clk_port
+# reaches no register and nothing is cut, so there they keep scan_clk.
 set scan_side [at_mean_arrival scan_clk]
+set mac_side [expr {$view_cut ? [list -clock [get_clocks scan_clk_port]] : $scan_side}]
 foreach port {0 1 2 3} {
-    set_input_delay  {*}$scan_side -max $port_budget [port_inputs $port]
-    set_input_delay  {*}$scan_side -min $port_hold   [port_inputs $port]
+    set_input_delay  {*}$mac_side -max $port_budget [port_inputs $port]
+    set_input_delay  {*}$mac_side -min $port_hold   [port_inputs $port]
     set_output_delay {*}$scan_side -max $port_budget [port_outputs $port]
     set_output_delay {*}$scan_side -min $port_hold   [port_outputs $port]
     set_input_delay  {*}$scan_side -max $scan_budget [partition_port_chains in $port]

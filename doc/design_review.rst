@@ -292,12 +292,13 @@ Findings of the layout
      - The abstract stage lists the inputs whose functional endpoints are all
        deselected D pins (306 of 327), and the top's shift SDC cuts the checks
        at those view pins. On CR1's tree-stage database the shift round then
-       found +4.4 ps at FF and added 3 cells. At the 568 MAC-input pins,
-       which ``scan_clk_port`` captures from ``scan_clk``, only hold is cut
-       and the crossing keeps a bound of one shift period: CR2, which cut
-       both checks there, failed the command's crossing bound on them.
+       found +4.4 ps at FF and added 3 cells. In shift mode the MAC's inputs
+       are timed against ``scan_clk_port``, the clock that captures them at
+       the view, so the cut lies inside one clock: CR2 timed them against
+       ``scan_clk``, and the cut left 568 crossings unbounded.
      - CR2 (no hold buffer on a MAC input, the budget stage passed);
-       the top's sign-off run on CR2 with the bound; scan shift simulation
+       the top's sign-off classes on CR2's layout with the change; scan
+       shift simulation
    * - L7
      - The top's grid: where the bank macros' grids end their M7 straps
        17 nm inside the VSS M8 strap above the strip, pdngen put a one-cut

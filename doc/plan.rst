@@ -482,14 +482,16 @@ top added 802 hold cells in the tree stage's shift round and 267 in the routed
 one, mostly on the MAC inputs, which then ran past the top's 40 ps of input
 budget at SS.
 
-The MAC inputs among those pins are captured at the view on ``scan_clk_port``,
-while the top's pins are timed against ``scan_clk``, so their paths cross
-between two clocks, and a crossing needs a bound. At those pins only the hold
-check is cut, and the paths from the MAC's pins keep a bound of one period
-of the shift clocks (``set_max_delay -ignore_clock_latency``, 10 ns). One core
-period would not hold, since the pins' input delays count from the top
-registers' mean arrival of ``scan_clk``, about 500 ps at SS. CR2's top, whose shift SDC cut both checks there, failed the sign-off
-command's check of constrained crossings on its 568 such pins.
+The MAC inputs among those pins are captured at the view on ``scan_clk_port``.
+In shift mode the top times the MAC's inputs against ``scan_clk_port``, as it
+times them against the port clock in functional mode, so every path that the
+cut removes lies inside one clock, and the proof and assertion above cover it.
+CR2's top timed them against ``scan_clk``: the cut then left 568 crossings
+from ``scan_clk`` to ``scan_clk_port`` with no bound, and the sign-off
+command's check of constrained crossings failed on them. A bound does not
+serve there: the limits allow ``set_max_delay`` up to one core period, and
+those pins' input delays, counted from the top registers' mean arrival of
+``scan_clk`` (about 500 ps at SS), put the paths 505 ps past it.
 
 Port and core clocks are asynchronous.
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
