@@ -9,18 +9,19 @@ above their partitions, and the chip's clock, register master and test
 controller on the south edge. Function, pins and registers are in
 Murcia-LBS interface and Murcia-LBS design plan.
 
-The partition's figures in these notes are from the clean run CR1, which
-built both levels in one ``make signoff`` from a fresh checkout, and from CS1,
-the sign-off run that judged CR1's partition and recorded its figures. CR1
-stopped in the top's ECO stage ``8_3_eco`` (see port_clk0 to port_clk3), so it
-left no finished top, no hand-off and no results of the own checks. The top's
-figures, those measured over both levels at once (flat timing, the clock tree
-across the hierarchy, the stacked IR drop and the hand-off) and those of the
-own checks are therefore still from the top's layout TF6, which was built on
-the partition's earlier layout F5, from TF6's sign-off run TS6, or from the
-project's own checks and scripts run on F5 and TF6. Each figure names its
-run. The figures hold for these layouts only and are replaced by a later run's
-figures when the layouts change.
+The figures in these notes are from the clean run CR2, which built both
+levels in one ``make signoff`` from a fresh checkout of a3232f3, from its two
+sign-off runs and own checks, and from ``make hold-account`` and
+``make handoff-check`` on its databases. CR2's partition is the earlier clean
+run CR1's to the figure, so figures named CR1 hold for CR2 too, and CS1 is the
+sign-off run that first recorded them. CR2's partition is signed off. Its top
+is not: its sign-off run failed three items (an unbounded shift-mode crossing
+at the MAC inputs, a pending row with nothing left under it, and 302 V7 cuts
+of the grid outside their M8 strap), each fixed at c7d9b4c or fe6f273, and
+the V7 fix changes the top's grid, so the top's figures below will be
+replaced by those of the next clean run. Figures that CR2 did not measure again keep the run
+that made them (TF6, the top on the partition's earlier layout F5, and its
+sign-off run TS6). The figures hold for these layouts only.
 
 Outlines
 --------
@@ -29,7 +30,7 @@ Outlines
 Level        Die (um)                Area (um2)  Core (um)                     Run
 ============ ======================= =========== ============================= =====
 lbs_port     95.364 x 91.26          8,702.9     93.204 x 89.10                CR1
-murcia_lbs   407.754 x 181.17        73,872.8    405.594 x 177.93              TF6
+murcia_lbs   407.754 x 181.17        73,872.8    405.594 x 177.93              CR2
 ============ ======================= =========== ============================= =====
 
 In TF6 the partitions stand at x = 4.128, 105.504, 206.88 and 308.256 um with
@@ -169,22 +170,22 @@ core_clk
 The chip's tree balances against the insertion delay from the top's
 ``core_clk`` pin to the registers behind it. Across the hierarchy, the
 partitions' registers included, it is as follows, with a BUFx4 driving the pin
-as the SDC assumes (``make check-clock_tree`` on F5 and TF6).
+as the SDC assumes (``make check-clock_tree`` in CR2).
 
 ====== ================== ================= ================= ===============
 Corner All 26,228 flops   Mean              Top's own 5,272   Mean
 ====== ================== ================= ================= ===============
-SS     472.1 to 538.3 ps  494.1 ps          475.8 to 538.3 ps 504.6 ps
-TT     342.5 to 385.6 ps  360.7 ps          342.5 to 383.6 ps 362.0 ps
-FF     266.5 to 308.0 ps  286.8 ps          266.5 to 302.4 ps 281.0 ps
+SS     477.8 to 548.4 ps  498.4 ps          481.2 to 548.4 ps 510.4 ps
+TT     346.0 to 388.6 ps  363.5 ps          346.0 to 388.6 ps 365.6 ps
+FF     268.6 to 308.8 ps  288.9 ps          268.6 to 299.1 ps 283.5 ps
 ====== ================== ================= ================= ===============
 
-The skew across the hierarchy is 66.2 ps at SS, 43.1 ps at TT and 41.5 ps at
+The skew across the hierarchy is 70.6 ps at SS, 42.6 ps at TT and 40.2 ps at
 FF against 100 ps. The top's timing views keep ``core_clk`` propagated, so a
 chip-level timer sees this delay through them. Measured in each view's own
 session, with a sharp edge at the pin, the top's registers have a mean of
-499.5 ps at SS, 359.0 ps at TT and 279.1 ps at FF (``murcia_lbs_*_clock.rpt``
-of the hand-off, TF6).
+504.8 ps at SS, 362.2 ps at TT and 281.4 ps at FF (``murcia_lbs_*_clock.rpt``
+of the hand-off, CR2).
 
 Inside the top, each partition's ``core_clk`` pin is reached at 243.4 to
 248.2 ps at SS, 183.4 to 187.5 ps at TT and 151.1 to 155.0 ps at FF (TF6's
@@ -216,16 +217,15 @@ copy against about 351 ps at SS, 237 ps at TT and 175 ps at FF from our pin
 (TF6's wire with CR1's port tree), or count the difference inside its 400 ps.
 
 The partition closes its port paths against 440 ps, the other 40 ps being the
-top's port buffer and wire. In TF6 the top's ECO stage ``8_3_eco`` took out
-the 66 hold buffers that had put MAC inputs past those 40 ps at SS. The stage
-does not measure the inputs again afterwards, and flat timing of F5 and TF6
-meets setup at SS with +0.20 ps to spare. In CR1 the stage found 568 MAC
-inputs, on all four ports, at 59.8 to 116.8 ps at SS from the port's first load
-to the partition pin, with 1,063 of the top's hold buffers on those paths. It
-stops when more than 80 are to be taken out, so CR1 has no finished top. The
-buffers came from the top's shift-mode hold repair of the functional checks at
-the partitions' input pins, which shift mode never uses, and the top's shift
-constraints now cut those checks (see scan_clk and shift mode). The
+top's port buffer and wire. The top's ECO stage ``8_3_eco`` takes out hold
+buffers that put a MAC input past those 40 ps at SS. In CR1 it found 1,063 of
+them on all 568 MAC inputs, put there by the top's shift-mode hold repair of
+functional checks at the partitions' input pins, which shift mode never uses,
+and stopped. The top's shift constraints now cut those hold checks (see
+scan_clk and shift mode), and in CR2 no MAC input carries a hold buffer before
+its partition's pin (``flow/mac_hold.tcl`` on the finished top) and the stage
+printed ``budget: every port input within its budget``. Functional flat
+timing of CR2 meets setup at SS with +13.01 ps to spare. The
 MAC holds its port clock low in shift mode and holds ``port_rst_nP`` low while
 the clock starts or stops.
 
@@ -261,8 +261,12 @@ at 1, since the scan mux then passes SI, and every scan flop is stitched. The
 views keep the functional checks at the partition's pins, so the abstract
 stage also lists the inputs whose functional hold paths all end at such D pins
 (``lbs_port_shift_cut.rpt``, 306 of the 327 inputs on CR1), and the top's shift
-SDC cuts the checks at those pins of every partition. A chip-level timer that
-reads the views in shift mode needs the same cut.
+SDC cuts the checks at those pins of every partition. The MAC's inputs are
+timed against ``scan_clk_port`` in shift mode, the clock that captures them at
+the views, with the functional budgets, so the cut lies inside one clock (CR2
+timed them against ``scan_clk``, and the cut left those crossings unbounded).
+A chip-level timer that reads the views in shift mode needs the same
+exceptions.
 
 Routing and power
 -----------------
@@ -272,26 +276,33 @@ M9 carry power only. One M7 track in three is kept free over the whole top for
 the other planes' striping buses: the top holds a routing obstruction 0.030 um
 wide on every third M7 track, on the track grid's first track at x = 0.016 um
 and every 0.192 um after it, over the full height of the die (2,124 tracks,
-TF6). The chip may route on those tracks across the block.
+CR2). The chip may route on those tracks across the block.
 
-The top's grid, as the outline report reads it from TF6:
+The top's grid, the reworked one, as the outline report reads it from CR2's
+hand-off:
 
 ====== =============== ============ ================================ ===============================
 Layer  Direction       Width (um)   Straps for each net              Pitch
 ====== =============== ============ ================================ ===============================
 M9     vertical        1.92         8, VDD from x = 14.600 um,       50 um
                                     VSS from x = 11.080 um
-M8     horizontal      1.92         28, VSS from y = 6.160 um,       a pair every 6.24 um
-                                    VDD from y = 9.280 um
-M7     vertical        0.032        302, VSS from x = 1.232 um,      a pair every 1.344 um, to the
-                                    VDD from x = 1.296 um            die's north and south edges
-M6     horizontal      0.288        9                                10.8 um
-M5     vertical        0.12         99 (VDD), 103 (VSS)              5.4 um
+M8     horizontal      1.44         36, VSS from y = 3.409 um,       4.943 um, a ninth of the feed
+                                    VDD from y = 5.849 um            rows' spacing
+M7     vertical        0.032        2,003 shapes; a pair every       1.344 um over the whole die, and
+                                    1.344 um, VSS from x = 1.232 um, a pair in every group of free
+                                    VDD from x = 1.296 um            tracks (0.192 um) over the
+                                                                     partitions and bank macros
+M6     horizontal      0.288        22                               10.8 um in the core, 2.7 um over
+                                                                     the bank macros
+M5     vertical        0.12 and     75 of 0.12 um; 52 (VDD) and 56   5.4 um in the core, 1.08 um over
+                       0.216        (VSS) of 0.216 um                the bank macros
 ====== =============== ============ ================================ ===============================
 
 Each M7 strap is one free M7 track wide, VSS on the first free track of a group
-of three and VDD on the second. The M7 straps cross the partitions' M6 pins
-and carry their current down from M8.
+of three and VDD on the second, and one track in three stays reserved
+everywhere. The M7 straps cross the partitions' M6 pins and carry their
+current down from M8 (runs/murcia_lbs_ir.rst gives the three attempts that led
+to this grid).
 
 The IR-drop figures assume the chip's bumps feed the top at 32 points on each
 net, four along each M9 strap at y = 24.395, 68.882, 113.368 and 157.856 um,
@@ -309,18 +320,21 @@ and the stacked figure adds the partition's own drop to it.
 ==================================== ====== ================= ================= ======================
 Part                                 Limit  VDD               VSS               Run
 ==================================== ====== ================= ================= ======================
-``lbs_port``, own check              1%     0.72% (5.05 mV)   0.81% (5.69 mV)   ``ir_drop`` on F5
-``murcia_lbs`` to the partitions     2%     1.59% (11.10 mV)  1.74% (12.20 mV)  ``ir_drop`` on TF6
-both levels stacked                  3%     2.31% (16.15 mV)  2.56% (17.89 mV)  ``ir_drop`` on F5, TF6
-``lbs_port``, sign-off               1%     0.66% (4.6 mV)    0.69% (4.8 mV)    CS1
-``murcia_lbs``, sign-off             2%     4.30% (30.1 mV)   2.62% (18.4 mV)   TS6
+``lbs_port``, own check              1%     0.72% (5.05 mV)   0.81% (5.69 mV)   ``ir_drop`` in CR2
+``murcia_lbs`` to the partitions     2%     0.88% (6.14 mV)   0.79% (5.55 mV)   ``ir_drop`` in CR2
+both levels stacked                  3%     1.60% (11.19 mV)  1.61% (11.25 mV)  ``ir_drop`` in CR2
+``lbs_port``, sign-off               1%     0.66% (4.6 mV)    0.69% (4.8 mV)    CR2 (as CS1)
+``murcia_lbs``, sign-off             2%     1.50% (10.5 mV)   1.25% (8.8 mV)    CR2's top sign-off run
 ==================================== ====== ================= ================= ======================
 
-The own check draws 28.38 mW in a partition and 143.07 mW in the whole top at
-TT (vectorless, F5 and TF6). The sign-off command adds the locked 1.5 mW to
-each macro's own view power instead of taking 1.5 mW as the whole, so TS6 reads
-4.30% at ``u_bank2.u_ram_low.u_macro`` on a workload power of 235.4 mW, and
-its IR item stays open. Its figures are not the plan's case.
+The own check draws 28.14 mW in a partition and 142.07 mW in the whole top at
+TT (vectorless, CR2). The sign-off command adds the locked 1.5 mW to each
+macro's own view power instead of taking 1.5 mW as the whole, about 7.4 mW a
+macro, on a workload power of 234.6 mW; the reworked grid carries that charge
+within the top's 2% (CR2), where the earlier grid read 4.30% (TS6). CR2's grid
+still holds the 302 V7 cuts that c7d9b4c removes; they joined the bank grids'
+M7 strap ends to an M8 strap through a 17 nm overlap, so the next run's
+figure may differ slightly.
 
 Resets
 ------
@@ -404,9 +418,7 @@ murcia_lbs   76        16p to 16p + 15: partition p's chains,       34,312      
 The lengths are those of CR1's scan stage at both levels. Every chain has at
 most 700 flops and lies in one level and one clock domain. Each SDFHx1 stage
 inverts, so a chain of even length comes out uninverted. The shift test
-``make scan-shift`` passed on every chain of both levels on the placements
-under F5 and TF6. CR1 stopped before the test, so it has not run on CR1's
-placements. The top's chains come out on ``scan_in`` and ``scan_out`` 0 to 75
+``make scan-shift`` passed on every chain of both levels in CR2. The top's chains come out on ``scan_in`` and ``scan_out`` 0 to 75
 of the south edge, bits 16p to 16p + 15 for partition p and 64 to 75 for the
 top's own flops.
 
@@ -429,27 +441,29 @@ that are not buffers, and sorts it by those loads: macro inputs first, then
 scan inputs (SI pins), then boundary inputs when the chain starts at an input
 port, and other paths. It then reads the worst hold of each mode and corner
 from the sign-off run of that database, whose report must name the database's
-checksum among its inputs. The account of CR1's partition with CS1, and of
-TF6 with TS6 since CR1 has no finished top:
+checksum among its inputs. The account of CR2's two levels with CR2's sign-off
+runs (the top's run failed the three items named above, none of them a timing
+item):
 
 ============ ======= ======= ========================== ======= =========== ============ ==========
 Level        Run     Buffers Area                       Macro   Scan inputs Boundary     Other
                                                         inputs              inputs
 ============ ======= ======= ========================== ======= =========== ============ ==========
-lbs_port     CR1,    3,671   267.6 of 4,512.2 um2,      0       2,732       939          0
-             CS1             5.93% (limit under 8%)             (199.2 um2) (68.5 um2)   (0.0 um2)
-murcia_lbs   TF6,    1,446   105.4 of 3,763.8 um2,      50      1,218       0            178
-             TS6             2.80% (limit under 8%)     (3.6    (88.8 um2)               (13.0 um2)
+lbs_port     CR2     3,671   267.6 of 4,512.2 um2,      0       2,732       939          0
+                             5.93% (limit under 8%)             (199.2 um2) (68.5 um2)   (0.0 um2)
+murcia_lbs   CR2     1,687   123.0 of 3,780.2 um2,      109     1,192       0            386
+                             3.25% (limit under 8%)     (7.9    (86.9 um2)               (28.1 um2)
                                                         um2)
 ============ ======= ======= ========================== ======= =========== ============ ==========
 
-Of the partition's 939 boundary buffers in CR1, 557 are on the MAC inputs
+Of the partition's 939 boundary buffers in CR2, 557 are on the MAC inputs
 (``rx_data`` 510, ``rx_side`` 46, ``rx_valid`` 1), inside the 440 ps that the
 partition closes against, and 382 on the fabric, flow-control and register-bus
 inputs. The partition puts no hold buffer on a macro input, and the rest of
-its hold buffers all feed scan inputs. At the top of TF6 none is left on a
-boundary input since ``8_3_eco``, and the 50 on macro inputs are the bank
-macros' write inputs.
+its hold buffers all feed scan inputs. At the top of CR2 none is on a
+boundary input, the 109 on macro inputs are on the bank macros' inputs, and
+the 386 others are on the remaining paths, the ones that end at
+D pins or partition pins; the account does not split them further.
 
 Worst hold slack by mode and corner, from the runs' timing reports:
 
@@ -459,64 +473,64 @@ Worst hold slack by mode and corner, from the runs' timing reports:
 
    * - Mode
      - Corner
-     - ``lbs_port`` (CS1)
-     - ``murcia_lbs`` (TS6)
+     - ``lbs_port`` (CR2)
+     - ``murcia_lbs`` (CR2)
    * - func
      - SS
      - +15.4 ps at ``u_assembler.voq[0].u_state.crd_in/D``
-     - +12.2 ps at ``u_bank3.desc_rows[362]/SI``
+     - +8.6 ps at ``u_bank1.desc_rows[454]/D``
    * - func
      - TT
      - +9.1 ps at ``u_assembler.voq[2].u_state.crd_in/D``
-     - +11.1 ps at ``u_bank1.desc_rows[165]/SI``
+     - +10.2 ps at ``u_bank1.desc_rows[198]/D``
    * - func
      - FF
      - +5.0 ps at ``u_ingress.entry[3].word[34]/SI``
-     - +5.0 ps at ``u_bank0.u_ram_low.u_macro/wdata_in[22]``
+     - +5.0 ps at ``u_bank0.desc_rows[81]/SI``
    * - shift
      - SS
      - +21.6 ps at ``u_ingress.entry[0].word[102]/SI``
-     - +11.0 ps at ``u_bank3.desc_rows[362]/SI``
+     - +10.4 ps at ``u_bank2.desc_rows[29]/SI``
    * - shift
      - TT
      - +13.2 ps at ``u_ingress.entry[7].word[125]/SI``
-     - +11.1 ps at ``u_bank1.desc_rows[165]/SI``
+     - +11.9 ps at ``u_bank3.desc_rows[0]/SI``
    * - shift
      - FF
      - +5.0 ps at ``u_ingress.entry[3].word[34]/SI``
-     - +5.0 ps at ``u_bank0.u_ram_low.u_macro/wdata_in[22]``
+     - +5.0 ps at ``u_bank0.desc_rows[81]/SI``
 
 Hand-off files
 --------------
 
-``make handoff`` writes these into ``build/handoff/LEVEL``. Built from copies
-of F5 and TF6, it took 5 minutes at four threads.
+``make handoff`` writes these into ``build/handoff/LEVEL``. In CR2 it
+took about 2 minutes at four threads.
 
 =============================== ============================================= ============ ===========================================
 File                            What it is                                    Corner, mode Read in this project by
 =============================== ============================================= ============ ===========================================
-``lbs_port.gds``                layout of F5, macros as empty cells           all          the top's finish stage (KLayout merge),
-                                                                                           TS6
-``lbs_port.lef``                abstract of F5, occupied layers blocked       all          every OpenROAD stage of the top, TS6,
+``lbs_port.gds``                layout of CR2, macros as empty cells          all          the top's finish stage (KLayout merge),
+                                                                                           CR2
+``lbs_port.lef``                abstract of CR2, occupied layers blocked      all          every OpenROAD stage of the top, CR2,
                                                                                            ``make handoff-check``
-``lbs_port_SS.lib`` and         timing model of F5 on its SPEF, core_clk      SS, TT, FF   Yosys (SS, the top's synthesis), every
-``_TT``, ``_FF``                propagated, port_clk ideal                    both modes   OpenROAD stage of the top, TS6 (OpenSTA),
+``lbs_port_SS.lib`` and         timing model of CR2 on its SPEF, core_clk     SS, TT, FF   Yosys (SS, the top's synthesis), every
+``_TT``, ``_FF``                propagated, port_clk ideal                    both modes   OpenROAD stage of the top, CR2 (OpenSTA),
                                                                                            the own checks, ``make handoff-check``
-``lbs_port.v``                  netlist of F5                                 all          the own checks' flat sessions (OpenSTA)
-``lbs_port.spef``               parasitics of F5 from the finish stage        one          the views' sessions, the own checks
+``lbs_port.v``                  netlist of CR2                                all          the own checks' flat sessions (OpenSTA)
+``lbs_port.spef``               parasitics of CR2 from the finish stage       one          the views' sessions, the own checks
                                                                                            (flat, timing, annotation, IR drop)
-``lbs_port_func_SS.sdc`` and    constraints as read on F5 with its SPEF,      each corner, nothing: the flow and sign-off read
+``lbs_port_func_SS.sdc`` and    constraints as read on CR2 with its SPEF,     each corner, nothing: the flow and sign-off read
 the other five                  clocks propagated, budgets resolved           each mode    ``constraints/``
 ``lbs_port_outline.rpt``        die, pins by edge, supply pins and straps     all          nothing (source of the tables above)
-``murcia_lbs.gds``              layout of TF6 with the partitions merged      all          TS6
-``murcia_lbs.lef``              abstract of TF6                               all          ``make handoff-check``
-``murcia_lbs_SS.lib`` and       timing model of TF6 on its SPEF, core_clk     SS, TT, FF   ``make handoff-check``
+``murcia_lbs.gds``              layout of CR2 with the partitions merged      all          CR2
+``murcia_lbs.lef``              abstract of CR2                               all          ``make handoff-check``
+``murcia_lbs_SS.lib`` and       timing model of CR2 on its SPEF, core_clk     SS, TT, FF   ``make handoff-check``
 ``_TT``, ``_FF``                propagated, port clocks ideal                 both modes
 ``murcia_lbs_*_clock.rpt``      the top's register latency in each view's     SS, TT, FF   nothing
                                 session
-``murcia_lbs.v``                netlist of TF6                                all          the own checks' flat sessions
-``murcia_lbs.spef``             parasitics of TF6 from the finish stage       one          the views' sessions, the own checks
-``murcia_lbs_func_SS.sdc`` and  constraints as read on TF6 with its SPEF      each corner, nothing
+``murcia_lbs.v``                netlist of CR2                                all          the own checks' flat sessions
+``murcia_lbs.spef``             parasitics of CR2 from the finish stage       one          the views' sessions, the own checks
+``murcia_lbs_func_SS.sdc`` and  constraints as read on CR2 with its SPEF      each corner, nothing
 the other five                                                                each mode
 ``murcia_lbs_outline.rpt``      as for the partition                          all          nothing
 =============================== ============================================= ============ ===========================================
@@ -539,7 +553,7 @@ figures differ by a few ps (515.3 ps at SS in TS6 against 510.5 ps).
 ``make handoff-check`` reads each LEF in OpenROAD and each Liberty view in
 OpenROAD and in OpenSTA, fails on any warning or error of the readers, and
 compares every view's pins with the LEF's pins and directions and with the
-other corners'. On the hand-off of F5 and TF6 it passes in both tools: 671 pins
+other corners'. On the hand-off of CR2 it passes in both tools: 671 pins
 in each view of ``lbs_port`` and 1,382 in each view of ``murcia_lbs``, supply
 pins included, with no message from the readers. It then fails, as it must, on
 the bad case ``tests/cases/handoff_bad_lbs_port_SS.lib`` (a view cut down to two
@@ -559,8 +573,8 @@ Limits of the views
   constraints put the port registers at their mean shift-mode arrival, as
   described under scan_clk and shift mode, so a port register away from that
   mean is timed within half the port tree's skew.
-- The Liberty area is the cells' area (5,623.2 um2 for ``lbs_port`` in CR1's
-  views and 28,775.9 um2 for ``murcia_lbs`` in TF6's), not the outline. The
+- The Liberty area is the cells' area (5,623.1 um2 for ``lbs_port`` and
+  28,494.9 um2 for ``murcia_lbs`` in CR2's views), not the outline. The
   LEF gives the outline.
 - The views are written with a sharp edge at every input, without the BUFx4
   of the SDCs, and the register latencies beside them are measured that way.

@@ -545,6 +545,73 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
      - 0 router violations
      - 3,764.1 at route (cells only)
      - 22,481 at route
+   * - CR2
+     - lbs_port
+     - a3232f3, clean checkout
+     - GDS in one ``make signoff SIGNOFF_RECORD=1``, CR1's figures
+     - +13.9
+     - 0.0
+     - +20.9 SS, +11.2 TT, +5.0 FF
+     - 0
+     - 0 router violations
+     - 4,512.2 (cells only)
+     - 24,624
+   * - CR2
+     - lbs_port
+     - a3232f3, on CR2
+     - sign-off with ``--record`` in ``make signoff`` (PASS)
+     - +14.6
+     - 0.0
+     - +15.4 SS, +9.1 TT, +5.0 FF
+     - 
+     - 0 (outside stock classes)
+     - 4,523.4
+     - 
+   * - CR2
+     - murcia_lbs
+     - a3232f3, clean checkout, on CR2's partition
+     - GDS and hand-off in the same ``make signoff``
+     - +17.9
+     - 0.0
+     - +8.6 SS, +10.2 TT, +5.0 FF
+     - 0
+     - 0 router violations
+     - 3,780.2 (cells only)
+     - 22,698
+   * - CR2
+     - murcia_lbs
+     - a3232f3, on CR2
+     - sign-off with ``--record`` in ``make signoff`` (FAIL: constrained, ir pending row, drc
+       V7.AUX.1)
+     - +16.7
+     - 0.0
+     - +8.6 SS, +10.2 TT, +5.0 FF
+     - 
+     - 91 V7.AUX.1 in the sampled windows
+     - 3,802.6
+     - 
+   * - TS8
+     - murcia_lbs
+     - 0802dcc, on CR2
+     - sign-off, stopped after its timing classes (FAIL: sdc, the bound over its limit)
+     - +16.7
+     - 0.0
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - TS9
+     - murcia_lbs
+     - fe6f273, on CR2
+     - ``--only constrained,sdc,slack,exceptions,clocks,corners`` (all six pass)
+     - +16.7
+     - 0.0
+     - +5.0 FF
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -560,9 +627,10 @@ Records
   checks (C1, C2, TR1, TS1, C3, TR2, TS2, the top on the rebuilt partition C4, TR3, TF3,
   TS3, on the signed-off partition C5, TR4, TF4, TS4, flat timing with one joined SPEF, and on
   F5 C6, TR5, TF5, TS5, TF6, TS6, TF7 and TS7).
-- ``clean_run.rst``: CR1, both levels in one ``make signoff`` from a clean checkout, the
-  partition's sign-off CS1 and release run RL1, and the top's stop at its budget stage with the
-  shift-mode cut that followed.
+- ``clean_run.rst``: CR2, the closure run of both levels in one ``make signoff`` at a3232f3, with
+  its sign-off runs, own checks, hold-buffer account and the fixes of its top's three sign-off
+  failures; CR1, the first clean run, the partition's sign-off CS1 and release run RL1, and the
+  top's stop at its budget stage with the shift-mode cut that followed.
 - ``murcia_lbs_ir.rst``: the top's grid under the sign-off command's IR charge, three attempts
   judged on the placed top.
 - ``bench.rst``: the bench's throughput miss in ``test=mix`` and the room limit that cured it.

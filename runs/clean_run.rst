@@ -1,5 +1,246 @@
+Runs from a clean checkout
+==========================
+
+Run CR2, the closure run
+------------------------
+
+CR2 is one ``make signoff SIGNOFF_RECORD=1 THREADS=8`` at a3232f3, in a fresh clone with a plain
+``build/`` folder and no stage of an earlier run, started with only ``PATH`` set and an empty
+``HOME``. The tree, routing and ECO stages take twelve threads at both levels, the stages before
+them eight (partition) and four (top); the thread counts are fixed in the flow's make rules.
+
+Partition
+~~~~~~~~~
+
+Every stage of the partition printed the figures of CR1's record below (cells, slack, hold,
+hold buffers, clock latencies and router violations alike), and CR2's recording run wrote the
+same sign-off figures: ``runs/signoff.csv`` was unchanged by it. Only the times differ:
+
+====================== ========= ===============================================
+Stage                  Time      Result
+====================== ========= ===============================================
+synthesis              13 s      18,944 cells
+floorplan, grid, scan  22 s      core 93.204 x 89.100 um, 54.02%
+global placement       105 s
+placement              29 s      WNS +1.2 ps (ideal clocks)
+clock tree             259 s     setup +1.1 ps, 16 shift-mode hold cells
+routing                28 min    overflow 0, 0 router violations, setup +5.4 ps
+8_eco                  44 min    func 200 cells, shift 60 cells
+8_2_eco                42 min    func 16 cells, shift 4 cells
+finish                 138 s     setup +13.9 ps, hold +20.9 SS, +11.2 TT, +5.0 FF, 24,624 cells,
+                                 hold buffers 5.93%
+====================== ========= ===============================================
+
+The partition took 2 hours 3 minutes from synthesis to GDS. Its sign-off run inside
+``make signoff`` (``--record``, four cores, 18 minutes, beside the top's flow)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   SIGNOFF PASS lbs_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It is CS1's list with the lock check passing, since CR2's clone has the locked limits beside it.
+
+Top
+~~~
+
+The top is built on CR2's partition with the shift-mode cut at the view pins (be68336). Every
+stage through routing printed TF8's figures.
+
+====================== ========= ============================================================
+Stage                  Time      Result
+====================== ========= ============================================================
+abstract               89 s      four sessions side by side, beside the partition's sign-off;
+                                 306 of 327 inputs reach only deselected D pins in shift mode
+synthesis to placement 261 s     bus route overflow 0, worst bank cut 35.5%; placement WNS
+                                 -1.4 ps (ideal clocks), 18,945 cells
+clock tree             325 s     setup +8.2 ps, hold +11.4 SS, +4.9 FF; core_clk 502.0 to
+                                 562.6 ps at SS; shift round 3 cells
+routing                28 min    overflow 0, 0 router violations, setup +17.9 ps, hold +3.8 SS,
+                                 -7.1 FF, 22,481 cells, hold buffers 2.86%
+8_eco                  57 min    func 211 cells, shift 5 cells, 0 router violations
+8_2_eco                23 min    func 1 cell, 0 router violations
+8_3_eco                23 s      ``budget: every port input within its budget``
+finish                 264 s     setup +17.9 ps, hold +8.6 SS, +10.2 TT, +5.0 FF, 22,698 cells,
+                                 3,780.2 um2, hold buffers 3.25%
+hand-off               about 2   both levels' views, SDCs and outline reports
+                       min
+====================== ========= ============================================================
+
+The top took 2 hours 9 minutes from the abstract to the hand-off. No MAC input carries a hold
+buffer before its partition's pin in the finished top (``CHECK_DB=build/murcia_lbs/6_final.odb
+openroad -exit flow/mac_hold.tcl``)::
+
+   mac inputs 568, with hold buffers 0, hold buffers on them 0
+
+against 836 such buffers in CR1's top, so the budget stage had nothing to take out. The finish
+stage's clock figures at the top's ``core_clk`` pin, with a BUFx4 driving it::
+
+   final: core_clk at SS: 5272 registers, latency 481.2 to 548.4 ps (mean 510.4), skew 67.1 ps
+   final: core_clk at TT: 5272 registers, latency 346.0 to 388.6 ps (mean 365.6), skew 42.7 ps
+   final: core_clk at FF: 5272 registers, latency 268.6 to 299.1 ps (mean 283.5), skew 30.6 ps
+
+The same stage's report has two flaws at the top, in its labels and not in the layout: it prints
+``port_clk`` lines with the core_clk figures again (the top has no clock of that name, and
+``all_registers -clock port_clk`` then returns the core_clk registers), and its line on the macro
+clock pins (``lead the registers' mean by -4.3 to 503.4 ps`` at SS) counts the partitions' clock
+pins among the bank macros', the port clock pins with their ideal arrival included. The bank
+macros' own clock arrivals are in ``final_clock.rpt``. The finish script now leaves out a clock
+that the level does not have and counts only the RAM macros in that line; its clock part, run on
+CR2's finished databases in a scratch session, prints at the top::
+
+   final: core_clk at SS: 5272 registers, latency 481.2 to 548.4 ps (mean 510.4), skew 67.1 ps
+   final: macro clock pins at SS lead the registers' mean by -4.3 to 51.4 ps
+
+and at the partition the lines of the finish stage above, unchanged.
+
+Top sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off run inside ``make signoff`` (``--record``, eight cores, 27 minutes, beside the
+own checks)::
+
+   FAIL  constrained  18 of 19 items passed, 603 s
+           fail crossings/shift: scan_clk to scan_clk_port: no bound on the paths to u_port0/rx_data[0], u_port0/rx_data[100] and 566 more
+   FAIL  ir           2 of 3 items passed, 864 s
+           fail pending/*: nothing fails under the pending row murcia_lbs:ir: remove the row
+   FAIL  drc          3 of 4 items passed, 1620 s
+           fail rule/V7.AUX.1: 91 of 'V7 must be inside M7 and M8' at (249.87, 81.77) in murcia_lbs, (251.22, 81.77) in murcia_lbs, (252.56, 81.77) in murcia_lbs and 88 more; stock blocks have none
+   SIGNOFF FAIL murcia_lbs (not signed off): 26 passed; failed: ir, drc, constrained; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other class passed, timing among them:
+
+===== ====== ============ ============ ====================================================
+Mode  Corner Setup (ps)   Hold (ps)    Worst hold path
+===== ====== ============ ============ ====================================================
+func  SS     +16.7        +8.6         ``bank_wr_hdr[24]/QN`` to ``u_bank1.desc_rows[454]/D``
+func  TT                  +10.2        ``bank_wr_hdr[24]/QN`` to ``u_bank1.desc_rows[198]/D``
+func  FF                  +5.0         ``u_bank0.desc_rows[17]/QN`` to ``u_bank0.desc_rows[81]/SI``
+shift SS                  +10.4        ``scan_in[71]`` to ``u_bank2.desc_rows[29]/SI``
+shift TT                  +11.9        ``u_bank3.desc_group[15]/QN`` to ``u_bank3.desc_rows[0]/SI``
+shift FF                  +5.0         as in func at FF
+===== ====== ============ ============ ====================================================
+
+Setup is the run's recorded worst (0.016664 ns); the hold figures are ``make hold-account``'s
+reading of the run's reports. IR drop passed its limits: 1.50% on VDD (10.5 mV) and 1.25% on
+VSS (8.8 mV) at the command's charge, on the reworked grid, against 4.30% and 2.62% on the earlier
+grid of TF6. Power 234.6 mW on the workload; bench, coverage, mutants, gate-level simulation,
+equivalence, LVS and the clock classes passed.
+
+The three failures and their causes:
+
+- ``constrained``: the top's shift SDC cut both checks at the partition pins that lead only to
+  deselected D pins (be68336). At the MAC inputs those pins are captured on ``scan_clk_port``
+  from paths that start at the top's pins on ``scan_clk``, so the cut left 568 crossings with no
+  bound. Two bounds were tried on CR2's layout and set aside. c7d9b4c cut only the hold check
+  there and bounded the crossing to one core period: ``--only constrained`` passed, but the full
+  run TS8 found the bound unmet (``fail setup/shift/SS: -0.50503 ns (at least 0), p1_tx_ready to
+  u_port1/tx_ready; 568 of 6676 endpoints miss``), since those pins' input delays count from the
+  top registers' mean arrival of ``scan_clk``, about 500 ps at SS. 0802dcc bounded it to one
+  shift period, which met slack but broke the limit on bounds (``fail limits/shift:
+  set_max_delay: 10 (at most 0.941)``). The MAC's inputs are now timed against
+  ``scan_clk_port`` in shift mode, the clock that captures them at the view, as they are timed
+  against the port clock in functional mode, and the full cut stays: every cut path then lies
+  inside one clock, under the plan's proof for the D-pin cut.
+- ``ir``: the row ``murcia_lbs:ir`` in ``signoff/pending`` had nothing left to cover, since the
+  reworked grid passes. The row is removed (c7d9b4c).
+- ``drc``: where the bank macros' grids end their M7 straps 17 nm inside the VSS M8 strap above
+  the strip, pdngen put a one-cut V7 via into that sliver, 15 nm out of the M8 strap. The
+  database holds 302 such vias (all VSS, at y = 81.762 um), of which the deck's sample of 156 of
+  779 windows found 91. The grid stage now removes every V7 via outside the M8 straps of its net
+  (c7d9b4c); on CR2's grid database that removed the 302, and ``check_power_grid`` still found
+  both nets connected. No run has routed the top on the changed grid yet.
+
+The own checks, on CR2's layouts:
+
+============================ ======== ===========================================================
+Check                        Result   Figures
+============================ ======== ===========================================================
+``xcheck``                   passed   0 unknown control bits
+``scan-shift``               passed   every chain of both levels
+``hold_buffers``             passed   5.93% and 3.25%
+``slvt_share``               passed   0.28% and 0.15%
+``floorplan_targets``        passed   54.02%, channels 6.012 um
+``flat_timing``              failed   functional mode: setup +13.01 ps at SS, hold +8.58 / +10.22 /
+                                      +5.00 ps at SS / TT / FF; shift-mode sessions stopped
+``clock_tree``               passed   across the hierarchy 70.6 ps of skew and 548.4 ps of
+                                      insertion at SS
+``spef_annotation``          passed
+``ir_drop``                  passed   top 0.88% and 0.79%, stacked 1.60% and 1.61%
+``checks-selftest``          passed   every check fails on its bad case
+============================ ======== ===========================================================
+
+The flat check's shift-mode sessions read the top's shift SDC in an interpreter that only records
+SDC commands, and that interpreter had no rule for ``get_cells -quiet`` and ``get_property``,
+which the view-pin cut of be68336 uses to find out whether a partition is a view::
+
+   Error: flat.tcl, 42 constraints/murcia_lbs_shift.sdc: no rule for get_cells -quiet u_port0
+
+The reader now answers that every partition copy is hierarchical in the flat netlist, so the cut
+is left out there, as it must be (c7d9b4c). On CR2's layouts at c7d9b4c,
+``make check-flat_timing`` then passed in 6 minutes::
+
+   flat_timing: shift SS: hold WNS 2.53 ps, TNS 0.00 ps, worst at u_bank2.desc_rows[29]/SI
+   flat_timing: shift TT: hold WNS 9.91 ps, TNS 0.00 ps, worst at u_bank2.desc_rows[29]/SI
+   flat_timing: shift FF: hold WNS 5.04 ps, TNS 0.00 ps, worst at u_bank0.desc_rows[81]/SI
+   PASS flat_timing
+
+with the functional figures of the table above. Shift-mode hold into the partitions' registers
+reads +35.17, +17.86 and +6.69 ps at SS, TT and FF.
+
+Hold-buffer account of CR2 (``make hold-account`` with the two sign-off runs)::
+
+   hold-account: lbs_port: 3671 hold buffers (prefix hold), 267.6 of 4512.2 um2 of 24624 standard cells, 5.93% (limit under 8.0%)
+   hold-account: murcia_lbs: 1687 hold buffers (prefix hold), 123.0 of 3780.2 um2 of 22698 standard cells, 3.25% (limit under 8.0%)
+   hold-account: murcia_lbs: macro inputs                             109 buffers,    7.9 um2 (6.5% of hold buffers)
+   hold-account: murcia_lbs: scan inputs (SI pins)                   1192 buffers,   86.9 um2 (70.7% of hold buffers)
+   hold-account: murcia_lbs: boundary inputs (from an input port)       0 buffers,    0.0 um2 (0.0% of hold buffers)
+   hold-account: murcia_lbs: other                                    386 buffers,   28.1 um2 (22.9% of hold buffers)
+
+``make handoff-check`` passed on CR2's hand-off: 671 pins in each view of ``lbs_port`` and 1,382
+in each of ``murcia_lbs``, in OpenROAD and OpenSTA, and the bad case failed as it must.
+
+Sign-off runs on CR2's layout after the fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs judge CR2's finished top with the constraints as they were changed; none of them
+is a clean run, and none signs the top off.
+
+- TS8, ``signoff run signoff/murcia_lbs.toml --record`` at 0802dcc (one shift period as the
+  bound), stopped after its timing classes: ``PASS  slack  36 of 36``, ``PASS  ir  2 of 2``
+  with the pending row gone, ``FAIL  sdc  26 of 27`` on the limit of bounds. Its figures were
+  not kept.
+- TS9, ``--only constrained,sdc,slack,exceptions,clocks,corners`` at fe6f273 (the MAC's inputs
+  timed against ``scan_clk_port``), 8 minutes::
+
+     PASS  slack        36 of 36 items passed, 211 s
+     PASS  corners      11 of 11 items passed, 212 s
+     PASS  clocks       10 of 10 items passed, 449 s
+     PASS  constrained  19 of 19 items passed, 449 s
+     PASS  exceptions   3 of 3 items passed, 449 s
+     PASS  sdc          27 of 27 items passed, 450 s
+     figures: period_ns=0.941 setup_slack_ns=0.016664 hold_slack_ns=0.005038 timed_endpoints=20066 exceptions=16 excepted_endpoints=6832 max_delays_ns=0.941
+
+  Its figures equal CR2's recorded ones, so CR2's recording run's ``runs/signoff.csv`` is
+  committed as the record of both levels.
+- V7X, a scratch check of the grid fix: the grid stage's V7 removal run on a copy of CR2's last
+  ECO database (302 VSS vias removed, both nets connected), the finish stage run again on it,
+  and ``signoff run --only ir,drc`` on the result. IR read 1.49% on VDD and 1.25% on VSS.
+  V7X_DRC This layout exists only in that scratch folder; the next clean run builds the grid
+  with the fix from the start.
+
+
+CR2 took 4 hours 42 minutes from the clone to the end of ``make signoff``: the partition 2 hours
+3 minutes, the top 2 hours 9 minutes, and the sign-off runs and own checks after it 30 minutes.
+The figures differ from the incremental runs as follows. The partition is CR1's to the figure.
+The top differs from TF8, which stopped in its ECO, only after routing, and from TF7 (the last
+top signed off before, on F5's partition and the earlier grid) in its partition (CR1's, with
+1,016 fewer cells than F5), its grid (the reworked one), the shift-mode cut at the view pins
+(3 cells in the tree stage's shift round against TF7's 3 and CR1's 802) and the real shift clock
+of the port registers: setup at SS +16.7 ps against TS7's +7.7 ps, hold buffers 3.25% against
+TF7's 2.81%, and IR 1.50% against 4.30%.
+
+
 Run CR1, both levels from a clean checkout
-==========================================
+------------------------------------------
 
 CR1 is one ``make signoff THREADS=8`` at 8f35daa, in a fresh clone with a plain ``build/``
 folder and no stage of an earlier run. It builds the partition from synthesis to GDS, writes its
@@ -8,7 +249,7 @@ levels and the own checks. The tree, routing and ECO stages take twelve threads 
 the stages before them eight (partition) and four (top).
 
 Partition
----------
+~~~~~~~~~
 
 ====================== ========= ============================================================
 Stage                  Time      Result
@@ -53,7 +294,7 @@ the finish is +13.9 ps against F5's +15.0 ps, and hold at FF the same +5.0 ps th
 leaves. F5 was built in steps from databases of earlier commits, CR1 in one pass.
 
 Partition sign-off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 CR1's own sign-off run of the partition, ``signoff run signoff/lbs_port.toml -j 4`` inside
 ``make signoff``, failed on the record check alone, since S8's recorded figures no longer held::
@@ -93,7 +334,7 @@ committed, on the same layout (24 minutes)::
    SIGNOFF PASS lbs_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Top
----
+~~~
 
 ====================== ========= ============================================================
 Stage                  Time      Result
@@ -158,7 +399,7 @@ session ended, and TF8 stopped there. Whether the budget stage passes, and the t
 are for the next run.
 
 Time
-----
+~~~~
 
 CR1 took 3 hours 53 minutes from the clone to the stop at the budget stage: the partition 1 hour
 55 minutes, the top 1 hour 58 minutes. The routed ECO stages took 2 hours 23 minutes of it for

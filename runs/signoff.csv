@@ -33,23 +33,31 @@ lbs_port,wire_length_um,143049
 murcia_lbs,bench_cycles,13217
 murcia_lbs,bench_egress_gbps,127.86
 murcia_lbs,bench_hold_gbps,127.92
+murcia_lbs,bench_hold_long_gbps,127.89
+murcia_lbs,bench_hot_all_gbps,127.91
 murcia_lbs,bench_hot_gbps,128
 murcia_lbs,bench_identity_gbps,128
 murcia_lbs,bench_latency_ns,32
+murcia_lbs,bench_lend_turn_surplus,1.2
 murcia_lbs,bench_light_latency_ns,49.07
 murcia_lbs,bench_mix_gbps,127.97
 murcia_lbs,bench_order_gbps,128.09
 murcia_lbs,bench_perm_gbps,127.89
-murcia_lbs,cell_area_um2,3786.4
+murcia_lbs,bench_reuse_share,1
+murcia_lbs,bench_seqwrap_wraps,55
+murcia_lbs,bench_stranded_gbps,128
+murcia_lbs,bench_testclock_cells,128
+murcia_lbs,bench_testclock_ready_cycles,8
+murcia_lbs,cell_area_um2,3802.57
 murcia_lbs,core_area_um2,72167.3
 murcia_lbs,die_area_um2,73872.8
-murcia_lbs,excepted_endpoints,5608
-murcia_lbs,exceptions,15
-murcia_lbs,hold_slack_ns,0.005025
+murcia_lbs,excepted_endpoints,6832
+murcia_lbs,exceptions,16
+murcia_lbs,hold_slack_ns,0.005038
 murcia_lbs,max_delays_ns,0.941
 murcia_lbs,period_ns,0.941
-murcia_lbs,power_mw,235.359
-murcia_lbs,setup_slack_ns,0.007711
+murcia_lbs,power_mw,234.604
+murcia_lbs,setup_slack_ns,0.016664
 murcia_lbs,synth_cells,15462
-murcia_lbs,timed_endpoints,21290
-murcia_lbs,wire_length_um,480338
+murcia_lbs,timed_endpoints,20066
+murcia_lbs,wire_length_um,481410

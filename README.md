@@ -14,69 +14,82 @@ each level's boundary is in
 
 <img src="runs/murcia_lbs_route.png" width="420" alt="routed murcia_lbs">
 
-Routed `murcia_lbs` of run TF7, the last top that reached GDS: the four
-partitions in a row along the north edge, the bank strip with its eight
-macros along the south edge.
+Routed `murcia_lbs` of the clean run CR2 (a3232f3): the four partitions in a
+row along the north edge, the bank strip with its eight macros along the south
+edge.
 
 ## Release 1.0
 
-Release 1.0 is not made. The partition passes the release bars: run RL1,
-`signoff run signoff/lbs_port.toml --release` at 39a1067 on the layout of the
-clean run CR1, ends in `SIGNOFF PASS lbs_port: 29 passed`. The top is not
-signed off. In CR1, one `make signoff` from a clean checkout of 8f35daa, the
-top stopped at its budget stage: the shift-mode hold repair had buffered every
-MAC input for functional checks at the partitions' view pins that shift mode
-never uses, and 1,063 hold buffers put those inputs past the top's 40 ps. The
-top's shift constraints now cut those checks (be68336), which took the tree
-stage's shift repair from 802 cells to 3 on CR1's database and left no hold
-buffer on a MAC input after routing (run TF8). The top has yet to be finished
-and signed off with it, and the release waits for that run
-([runs/clean_run.rst](runs/clean_run.rst)).
+Release 1.0 is not made, because the top is not signed off. CR2, one
+`make signoff SIGNOFF_RECORD=1` from a clean checkout of a3232f3 with a fresh
+build folder, signed off the partition
+(`SIGNOFF PASS lbs_port: 28 passed`) and built the top to GDS and its
+hand-off with no hold buffer on a MAC input, but the top's sign-off ended in
+`SIGNOFF FAIL murcia_lbs (not signed off): 26 passed; failed: ir, drc, constrained`,
+and the own check `flat_timing` failed in its shift-mode sessions. Each cause
+is found and fixed (c7d9b4c, and fe6f273 for the shift-mode clock of the MAC
+inputs):
+
+- `constrained`: the shift-mode cut at the partitions' MAC-input pins left 568
+  crossings from `scan_clk` to `scan_clk_port` unbounded; the MAC's inputs
+  are now timed against `scan_clk_port` in shift mode, the clock that
+  captures them, so the cut lies inside one clock (run TS9 on CR2's layout
+  at fe6f273: constrained, sdc, slack, exceptions, clocks and corners pass).
+- `ir`: the reworked grid passes sign-off's IR drop (1.50% on VDD, 1.25% on
+  VSS against 2%), so the pending row that covered it is removed.
+- `drc`: 302 one-cut V7 vias where the bank grids' M7 straps end 17 nm inside
+  an M8 strap (V7.AUX.1); the grid stage now removes them. This changes the
+  top's grid, so it needs the top's next run.
+- `flat_timing`: the flat check's SDC reader had no rule for the queries of
+  the shift-mode cut; it now has, and the check passes on CR2's layouts.
+
+The release waits for the next clean run, at a commit with these fixes
+(`make signoff SIGNOFF_RELEASE=1` makes its sign-off runs release runs). The
+partition alone passed the release bars on CR1's layout, which CR2 repeats
+to the figure (RL1, `SIGNOFF PASS lbs_port: 29 passed`).
 
 ## Targets and results
 
-The partition's figures are from CR1 ([runs/clean_run.rst](runs/clean_run.rst))
-and its sign-off run CS1 (`--record`, at fb9bcc9, whose bench holds all 23
-tests). The top's figures are from the last top that was signed off, TF7 on
-the earlier partition F5, with sign-off run TS7
-([runs/murcia_lbs_route.rst](runs/murcia_lbs_route.rst)), and the project's
-own checks ran on F5 and TF7 at 77ada28; CR1 did not reach them. Timing is on
-extracted parasitics with 5% OCV. The macro's figures rest on its typical view
-(scaled by 1.5 at SS), so they are estimates.
+The figures are from CR2 ([runs/clean_run.rst](runs/clean_run.rst)): its
+flow's finish stages, its two sign-off runs (the partition's passed, the
+top's failed on the three items above and passed every other class), its own
+checks, and `make hold-account` on its databases. Timing is on extracted
+parasitics with 5% OCV. The macro's figures rest on its typical view (scaled
+by 1.5 at SS), so they are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, CS1, TS7 |
-| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix`, CS1, TS7 |
-| Setup at SS (extracted) | 0 or better | `lbs_port` +14.6 ps (`tx_side_q[7]` from `tx_ready`); `murcia_lbs` +7.7 ps | CS1, TS7 |
-| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +15.4 / +9.1 / +5.0 ps; `murcia_lbs` +12.5 / +10.9 / +5.0 ps | CS1, TS7 |
-| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +21.6 / +13.2 / +5.0 ps, the registers behind clock gates timed and the deselected D checks cut; `murcia_lbs` +11.3 / +10.9 / +5.0 ps | CS1, TS7 |
-| Flat timing of the hierarchy (one joined SPEF) | 0 or better | setup +3.93 ps at SS; hold +12.51 / +9.97 / +4.90 ps functional and +8.44 / +10.37 / +5.03 ps in shift mode at SS / TT / FF | `make check-flat_timing` on F5 and TF7 |
-| Hold buffers | under 8% of standard-cell area | 5.93% (`lbs_port`, 267.6 of 4,512.2 um2); 2.81% (`murcia_lbs`, 1,449 buffers) | CR1's finish stage; `make check-hold_buffers` on TF7 |
-| core_clk skew in a partition | 80 ps | 46.3 ps at SS, 34.3 at TT, 27.5 at FF | CR1's finish stage |
-| core_clk skew across the hierarchy | 100 ps | 66.1 ps at SS, 41.8 at TT | `make check-clock_tree` on F5 and TF7 |
-| Insertion delay in a partition | 350 ps | 308.6 ps at SS | CR1's finish stage |
-| Insertion delay from the root | 595 ps | 538.6 ps at SS | `make check-clock_tree` on F5 and TF7 |
-| SLVT share | at most 32% | 0.28% (`lbs_port`), 0.17% (`murcia_lbs`) | CR1's finish stage; `make check-slvt_share` on TF7 |
-| Starting utilization of the partition | 54% | 54.02% (core 93.20 x 89.10 um) | CR1's floorplan stage |
-| Die area | at most 8,710 and 73,900 um2 | 8,702.9 and 73,872.8 um2 | CS1, TS7 |
-| Channels between partitions | at most 12 um | 6.012 um | `make check-floorplan_targets` |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | CR1, CS1, TF7, TS7 |
-| DRC and LVS | no class beyond a stock block's | clean at both levels | CS1, TS7 |
-| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.72% and 0.81% in the partition, 1.59% and 1.74% at the top (vectorless) | `make check-ir_drop` on F5 and TF7 |
-| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.66% and 0.69% in the partition (CS1); 4.30% and 2.62% at the top on the earlier grid (TS7); the reworked grid reads 1.38% and 1.26% at the command's charge on the placed top | CS1, TS7, [runs/murcia_lbs_ir.rst](runs/murcia_lbs_ir.rst) |
-| Power at TT on the workload | | 39.52 mW a partition (CS1), 235.4 mW in all (TS7) | CS1, TS7 |
+| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, both sign-off runs of CR2 |
+| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix`, both sign-off runs of CR2 |
+| Setup at SS (extracted) | 0 or better | `lbs_port` +14.6 ps (`tx_side_q[7]` from `tx_ready`); `murcia_lbs` +16.7 ps | CR2's sign-off runs |
+| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +15.4 / +9.1 / +5.0 ps; `murcia_lbs` +8.6 / +10.2 / +5.0 ps | CR2's sign-off runs, `make hold-account` |
+| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +21.6 / +13.2 / +5.0 ps; `murcia_lbs` +10.4 / +11.9 / +5.0 ps | CR2's sign-off runs, `make hold-account` |
+| Flat timing of the hierarchy (one joined SPEF) | 0 or better | setup +13.01 ps at SS; hold +8.58 / +10.22 / +5.00 ps functional and +2.53 / +9.91 / +5.04 ps in shift mode at SS / TT / FF | `make checks` in CR2 (functional); `make check-flat_timing` on CR2's layouts at c7d9b4c (shift mode, whose sessions had stopped in CR2) |
+| Hold buffers | under 8% of standard-cell area | 5.93% (`lbs_port`, 3,671 buffers, 267.6 of 4,512.2 um2); 3.25% (`murcia_lbs`, 1,687 buffers, 123.0 of 3,780.2 um2) | `make hold-account` on CR2 |
+| core_clk skew in a partition | 80 ps | 46.3 ps at SS, 34.3 at TT, 27.5 at FF | CR2's finish stage |
+| core_clk skew across the hierarchy | 100 ps | 70.6 ps at SS, 42.6 at TT, 40.2 at FF | `make check-clock_tree` in CR2 |
+| Insertion delay in a partition | 350 ps | 308.6 ps at SS | CR2's finish stage |
+| Insertion delay from the root | 595 ps | 548.4 ps at SS | `make check-clock_tree` in CR2 |
+| SLVT share | at most 32% | 0.28% (`lbs_port`), 0.15% (`murcia_lbs`) | `make check-slvt_share` in CR2 |
+| Starting utilization of the partition | 54% | 54.02% (core 93.20 x 89.10 um) | CR2's floorplan stage |
+| Die area | at most 8,710 and 73,900 um2 | 8,702.9 and 73,872.8 um2 | CR2's sign-off runs |
+| Channels between partitions | at most 12 um | 6.012 um | `make check-floorplan_targets` in CR2 |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | CR2 |
+| DRC and LVS | no class beyond a stock block's | `lbs_port` clean; `murcia_lbs` LVS clean, DRC 91 V7.AUX.1 in the sampled windows (302 such vias in the database), fixed in the grid stage but not yet rerun | CR2's sign-off runs |
+| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.72% and 0.81% in the partition, 0.88% and 0.79% at the top, 1.60% and 1.61% stacked (vectorless) | `make check-ir_drop` in CR2 |
+| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.66% and 0.69% in the partition; 1.50% and 1.25% at the top on the reworked grid | CR2's sign-off runs |
+| Power at TT on the workload | | 39.52 mW a partition, 234.6 mW in all | CR2's sign-off runs |
 | Cells | about 20,000 per partition, 15,000 of the top's own | 17,576 and 14,249 logic cells | CS1, TS6 |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | CS1; the top's `--only design,bench,mutants,coverage` run with the 23-test bench |
-| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 and 19; `murcia_lbs` 30 and 20, with the main bench alone | CS1; the same run at the top |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | CR2's sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 and 19; `murcia_lbs` 30 and 20, with the main bench alone | CR2's sign-off runs |
 
 ## Status
 
-The partition is signed off on CR1's layout: CS1 ends in `SIGNOFF PASS`, and
-the release run RL1 too. CR1's own sign-off run of the partition, inside
-`make signoff`, failed only the record check, because its figures had moved
-from the recorded S8; `make signoff SIGNOFF_RECORD=1` now records them. The
-top is not signed off, as above. Every miss stands in
+The partition is signed off on CR2's layout, which is CR1's to the figure:
+its sign-off run in CR2 ended in `SIGNOFF PASS`, and RL1 passed the release
+bars on CR1's. The top is not signed off, as above; its layout CR2 meets
+timing, hold, IR, LVS and every sign-off class but the three that c7d9b4c
+and fe6f273 fix. Every miss that stays stands in
 [signoff/pending](signoff/pending) with its figure.
 
 RTL freeze: the RTL is frozen as it stands at 6631ab6. A later RTL change needs a
@@ -100,34 +113,43 @@ Closed:
   mode's SDC at each corner in a session of its own; `make handoff-check`
   reads every LEF and Liberty view back in OpenROAD and OpenSTA and fails on
   its bad case; `make hold-account` gives the hold buffers by class.
-- The partition from a clean checkout in one pass (CR1, 1 hour 55 minutes),
-  signed off (CS1) and through the release bars (RL1).
+- Both levels from a clean checkout in one `make signoff` (CR2, 4 hours 42
+  minutes at a3232f3): the partition signed off in it, the top to GDS and
+  hand-off with no hold buffer on a MAC input, the budget stage passing, and
+  the own checks run (all but `flat_timing` passed).
+- The partition signed off (CR2, CS1) and through the release bars (RL1).
 - Shift mode: `scan_clk_port` carries the partitions' port registers' real
   clock at the top. Both levels' shift SDCs cut the D checks of the stitched
   scan flops, which the scan mux deselects, and the top also cuts the checks
-  at the partition pins that lead only to such D pins (the design plan,
-  section Clocks, modes and resets).
-- Flat timing passed on F5 and TF7: the top's port budgets count from the
-  top's own registers' mean, in the plan, the SDC and the flat check alike.
+  at the partition pins that lead only to such D pins, with the MAC's inputs
+  timed against the clock that captures them there (the design plan, section
+  Clocks, modes and resets).
+- The top's port budgets count from the top's own registers' mean, in the
+  plan, the SDC and the flat check alike (flat timing passed on F5 and TF7,
+  and in CR2's functional mode).
 - The top's ECO-only margins are gone (the real port clock, and the views'
   check arcs measured again with the derates).
 - The project's own checks, each seen to fail on its bad case
-  (`make checks-selftest`), besides the four-state simulation (`make xcheck`,
-  which passed in CR1) and the scan shift simulation (`make scan-shift`),
-  which passed on F5 and the top placed on F5's views (C6, ae525cb).
+  (`make checks-selftest`, passed in CR2), besides the four-state simulation
+  (`make xcheck`) and the scan shift simulation (`make scan-shift`), both of
+  which passed in CR2 at both levels.
+- IR drop at the top: the reworked grid carries the sign-off command's
+  charge (1.50% and 1.25% in CR2's sign-off run).
 
 Open:
 
-- The top on CR1's partition with the shift-mode cut. Run TF8 (be68336)
-  routed it with no hold buffer on a MAC input, 2.86% of hold buffers and
-  +17.9 ps of setup at SS, and was in its ECO stage at this commit. Then its
-  sign-off, the own checks on both levels, one clean
-  `make signoff SIGNOFF_RECORD=1` and the release runs at one commit.
+- The top's sign-off. CR2's top failed `constrained`, `ir` (the pending row
+  with nothing left under it) and `drc` (V7.AUX.1), and the own check
+  `flat_timing` failed in shift mode. Each is fixed (c7d9b4c, fe6f273), and
+  on CR2's layout the fixed constraint classes pass (TS9) and the flat check
+  passes; the grid fix passed IR on a scratch copy of CR2 (V7X). The V7 fix
+  changes the grid, so only the next clean run can show the top signed off;
+  then release 1.0 at that run's commit, for which
+  `make signoff SIGNOFF_RELEASE=1` compares with CR2's recorded figures.
 - Each routed ECO round runs the detailed router's passes over the whole block
   however few nets it changed (9 to 25 minutes a round at twelve threads), so
-  a clean run of both levels takes about four hours on this machine.
-- Sign-off's IR drop at the top until a top routed on the reworked grid is
-  signed off.
+  a clean run of both levels with its sign-off and own checks takes 4 hours
+  42 minutes on this machine (CR2).
 - The partition's views see a sharp edge at every pin, which leaves paths out
   of a partition about 3.5 ps better at SS than flat timing reads them. The
   top's own hand-off views keep `write_timing_model`'s plain check values.
