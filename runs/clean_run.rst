@@ -184,7 +184,8 @@ is left out there, as it must be (c7d9b4c). On CR2's layouts at c7d9b4c,
    PASS flat_timing
 
 with the functional figures of the table above. Shift-mode hold into the partitions' registers
-reads +35.17, +17.86 and +6.69 ps at SS, TT and FF.
+reads +35.17, +17.86 and +6.69 ps at SS, TT and FF. The check gave the same figures again at
+fe6f273, whose change does not reach the flat netlist.
 
 Hold-buffer account of CR2 (``make hold-account`` with the two sign-off runs)::
 
@@ -224,7 +225,8 @@ is a clean run, and none signs the top off.
 - V7X, a scratch check of the grid fix: the grid stage's V7 removal run on a copy of CR2's last
   ECO database (302 VSS vias removed, both nets connected), the finish stage run again on it,
   and ``signoff run --only ir,drc`` on the result. IR read 1.49% on VDD and 1.25% on VSS.
-  V7X_DRC This layout exists only in that scratch folder; the next clean run builds the grid
+  DRC passed on the same sample of 156 of the 779 windows that found CR2's 91 markers
+  (``PASS  drc  3 of 3 items passed``, 33 minutes). This layout exists only in that scratch folder; the next clean run builds the grid
   with the fix from the start.
 
 

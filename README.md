@@ -64,7 +64,7 @@ by 1.5 at SS), so they are estimates.
 | Setup at SS (extracted) | 0 or better | `lbs_port` +14.6 ps (`tx_side_q[7]` from `tx_ready`); `murcia_lbs` +16.7 ps | CR2's sign-off runs |
 | Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +15.4 / +9.1 / +5.0 ps; `murcia_lbs` +8.6 / +10.2 / +5.0 ps | CR2's sign-off runs, `make hold-account` |
 | Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +21.6 / +13.2 / +5.0 ps; `murcia_lbs` +10.4 / +11.9 / +5.0 ps | CR2's sign-off runs, `make hold-account` |
-| Flat timing of the hierarchy (one joined SPEF) | 0 or better | setup +13.01 ps at SS; hold +8.58 / +10.22 / +5.00 ps functional and +2.53 / +9.91 / +5.04 ps in shift mode at SS / TT / FF | `make checks` in CR2 (functional); `make check-flat_timing` on CR2's layouts at c7d9b4c (shift mode, whose sessions had stopped in CR2) |
+| Flat timing of the hierarchy (one joined SPEF) | 0 or better | setup +13.01 ps at SS; hold +8.58 / +10.22 / +5.00 ps functional and +2.53 / +9.91 / +5.04 ps in shift mode at SS / TT / FF | `make checks` in CR2 (functional); `make check-flat_timing` on CR2's layouts at c7d9b4c and again at fe6f273 (shift mode, whose sessions had stopped in CR2) |
 | Hold buffers | under 8% of standard-cell area | 5.93% (`lbs_port`, 3,671 buffers, 267.6 of 4,512.2 um2); 3.25% (`murcia_lbs`, 1,687 buffers, 123.0 of 3,780.2 um2) | `make hold-account` on CR2 |
 | core_clk skew in a partition | 80 ps | 46.3 ps at SS, 34.3 at TT, 27.5 at FF | CR2's finish stage |
 | core_clk skew across the hierarchy | 100 ps | 70.6 ps at SS, 42.6 at TT, 40.2 at FF | `make check-clock_tree` in CR2 |
@@ -142,7 +142,8 @@ Open:
   with nothing left under it) and `drc` (V7.AUX.1), and the own check
   `flat_timing` failed in shift mode. Each is fixed (c7d9b4c, fe6f273), and
   on CR2's layout the fixed constraint classes pass (TS9) and the flat check
-  passes; the grid fix passed IR on a scratch copy of CR2 (V7X). The V7 fix
+  passes; with the grid fix applied to a scratch copy of CR2 (V7X), sign-off's
+  IR and DRC classes passed (1.49% and 1.25%; no V7.AUX.1). The V7 fix
   changes the grid, so only the next clean run can show the top signed off;
   then release 1.0 at that run's commit, for which
   `make signoff SIGNOFF_RELEASE=1` compares with CR2's recorded figures.
