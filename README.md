@@ -147,6 +147,9 @@ Open:
   changes the grid, so only the next clean run can show the top signed off;
   then release 1.0 at that run's commit, for which
   `make signoff SIGNOFF_RELEASE=1` compares with CR2's recorded figures.
+- Sign-off's DRC runs the deck on a sample of the top's windows (156 of 779
+  in CR2 and V7X, drawn by the command's seed); the other windows of the top
+  were not checked by the deck in any run.
 - Each routed ECO round runs the detailed router's passes over the whole block
   however few nets it changed (9 to 25 minutes a round at twelve threads), so
   a clean run of both levels with its sign-off and own checks takes 4 hours
