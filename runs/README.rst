@@ -627,7 +627,8 @@ Records
   checks (C1, C2, TR1, TS1, C3, TR2, TS2, the top on the rebuilt partition C4, TR3, TF3,
   TS3, on the signed-off partition C5, TR4, TF4, TS4, flat timing with one joined SPEF, and on
   F5 C6, TR5, TF5, TS5, TF6, TS6, TF7 and TS7).
-- ``clean_run.rst``: CR2, the closure run of both levels in one ``make signoff`` at a3232f3, with
+- ``clean_run.rst``: NU1, the README's test command from a fresh checkout as a new reader runs it;
+  CR2, the closure run of both levels in one ``make signoff`` at a3232f3, with
   its sign-off runs, own checks, hold-buffer account and the fixes of its top's three sign-off
   failures; CR1, the first clean run, the partition's sign-off CS1 and release run RL1, and the
   top's stop at its budget stage with the shift-mode cut that followed.

@@ -1,6 +1,27 @@
 Runs from a clean checkout
 ==========================
 
+Run NU1, the README followed from a fresh checkout
+--------------------------------------------------
+
+NU1 follows the README as a new reader would: a fresh clone of 57b8d4e, no build link (so a
+plain ``build/`` folder), and ``make ci`` as the README's test command gives it, started with only
+``PATH`` set and an empty ``HOME``, without ``FLOW_HOME`` or ``PDK_ROOT``. It ran beside CR3's
+partition at the lowest scheduling priority and passed in 13 minutes 15 seconds (43 minutes of
+CPU). Every check in it passed; the four sign-off runs inside it, which leave checks out, ended
+in ``SIGNOFF PARTIAL`` as such runs do, and the tree stayed clean (``git status`` empty).
+
+What a new reader would have missed, and what changed:
+
+- The README said that the platform is read from ``$FLOW_HOME/platforms/asap7`` but not what
+  happens without ``FLOW_HOME``; the flow then reads ``/opt/orfs/flow/platforms/asap7``, and the
+  README now says so.
+- The output holds ``FIFO DEPTH 6 FAIL line rate not held (ingress ratio 0.7487, ...)``, followed
+  by ``NOTE depth 6 misses line rate, as the plan expects`` and ``FIFO TEST PASS``. The README
+  now says that this line is the listed miss of depth 6 and that the test passes on depths 8 to
+  12, and that ``SIGNOFF PARTIAL`` is the expected verdict of CI's sign-off runs.
+- The README gave no time for ``make ci``; it now names NU1's 13 minutes.
+
 Run CR2, the closure run
 ------------------------
 

@@ -178,7 +178,8 @@ Open:
 The project needs, on the PATH: `signoff` (the sign-off command; only
 `SIGNOFF PASS` is signed off), Verilator 5, Yosys with read_slang, OpenROAD,
 KLayout, rumur (Debian package, for `make model` only), Python 3 and GNU make.
-The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`, and from
+`/opt/orfs/flow/platforms/asap7` when `FLOW_HOME` is not set.
 
 ## Test command
 
@@ -192,6 +193,16 @@ the placed partition and on the synthesized top. `make signoff` builds both
 levels to GDS and runs the sign-off command and every own check; it takes
 hours and stays outside CI. [DEVELOPERS.md](DEVELOPERS.md) says how to set up
 the build folder and run single stages.
+
+From a fresh checkout with only `PATH` set and an empty `HOME`, `make ci` took
+13 minutes on this machine and passed (run NU1 in
+[runs/clean_run.rst](runs/clean_run.rst)). Its output holds one line
+`FIFO DEPTH 6 FAIL line rate not held`: depth 6 is the listed miss of the FIFO
+unit test, which expects it (`NOTE depth 6 misses line rate, as the plan
+expects`) and passes on depths 8 to 12. Its four sign-off runs (bench,
+coverage and mutants at each level, and the early runs on the placed partition
+and the synthesized top) end in `SIGNOFF PARTIAL`, the command's verdict for a
+run that leaves checks out; each of their checks passed.
 
 ## Layout of the repository
 
