@@ -269,10 +269,16 @@ Findings of the layout
    * - L4
      - The top's grid under the sign-off command's charge (each macro's
        Liberty power plus 1.5 mW) dropped 4.30% on VDD at
-       ``u_bank2.u_ram_low.u_macro`` against the top's 2%.
+       ``u_bank2.u_ram_low.u_macro`` against the top's 2% (TS6), and 2.62% on
+       VSS at ``u_port0``.
      - serious
-     - open
-     - open
+     - Each partition and bank macro has a grid of its own with an M7 strap
+       pair in every group of free tracks (one track in three stays
+       reserved), the bank macros have M5 straps of 0.216 um every 1.08 um
+       and M6 straps every 2.7 um, and M8 has 1.44 um straps 1.0 um apart,
+       a pair straddling each feed row (the third attempt of the grid runs).
+     - top sign-off ``ir`` in CR2 (1.50% and 1.25%) and in the next clean
+       run; the own check ``ir_drop``
    * - L5
      - The routing stage repaired timing ahead of its incremental global
        route, so the nets it changed kept their old guides, and later ECO
