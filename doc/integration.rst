@@ -9,19 +9,18 @@ above their partitions, and the chip's clock, register master and test
 controller on the south edge. Function, pins and registers are in
 Murcia-LBS interface and Murcia-LBS design plan.
 
-The figures in these notes are from the clean run CR2, which built both
-levels in one ``make signoff`` from a fresh checkout of a3232f3, from its two
-sign-off runs and own checks, and from ``make hold-account`` and
-``make handoff-check`` on its databases. CR2's partition is the earlier clean
-run CR1's to the figure, so figures named CR1 hold for CR2 too, and CS1 is the
-sign-off run that first recorded them. CR2's partition is signed off. Its top
-is not: its sign-off run failed three items (an unbounded shift-mode crossing
-at the MAC inputs, a pending row with nothing left under it, and 302 V7 cuts
-of the grid outside their M8 strap), each fixed at c7d9b4c or fe6f273, and
-the V7 fix changes the top's grid, so the top's figures below will be
-replaced by those of the next clean run. Figures that CR2 did not measure again keep the run
-that made them (TF6, the top on the partition's earlier layout F5, and its
-sign-off run TS6). The figures hold for these layouts only.
+The figures in these notes are from CR3, the release run of 1.0, which built
+both levels in one ``make signoff SIGNOFF_RELEASE=1`` from a fresh checkout
+of e463429, from its two sign-off runs (both release runs) and own checks,
+and from ``make hold-account`` and ``make handoff-check`` on its databases.
+CR3's partition is the earlier clean runs CR1's and CR2's to the figure, so
+figures named CR1 or CR2 at the partition hold for CR3 too, and CS1 is the
+sign-off run that first recorded them. CR3's top differs from CR2's in the
+fixes that followed CR2's top sign-off (the shift-mode timing of the MAC's
+inputs and the grid stage's removal of 302 V7 cuts outside their M8 strap).
+Figures that CR3 did not measure again keep the run that made them (TF6, the
+top on the partition's earlier layout F5, and its sign-off run TS6). The
+figures hold for these layouts only.
 
 Outlines
 --------

@@ -612,6 +612,50 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
      - 
      - 
      - 
+   * - CR3
+     - lbs_port
+     - e463429, clean checkout
+     - GDS in one ``make signoff SIGNOFF_RELEASE=1``, CR2's figures
+     - +13.9
+     - 0.0
+     - +20.9 SS, +11.2 TT, +5.0 FF
+     - 0
+     - 0 router violations
+     - 4,512.2 (cells only)
+     - 24,624
+   * - CR3
+     - lbs_port
+     - e463429, on CR3
+     - release sign-off in ``make signoff`` (PASS)
+     - +14.6
+     - 0.0
+     - +15.4 SS, +9.1 TT, +5.0 FF
+     - 
+     - 0 (outside stock classes)
+     - 4,523.4
+     - 
+   * - CR3
+     - murcia_lbs
+     - e463429, clean checkout, on CR3's partition
+     - GDS and hand-off in the same ``make signoff``
+     - +17.9
+     - 0.0
+     - +8.6 SS, +10.2 TT, +5.0 FF
+     - 0
+     - 0 router violations
+     - 3,780.2 (cells only)
+     - 22,698
+   * - CR3
+     - murcia_lbs
+     - e463429, on CR3
+     - release sign-off in ``make signoff`` (PASS)
+     - +16.7
+     - 0.0
+     - +8.6 SS, +10.2 TT, +5.0 FF
+     - 
+     - 0 (outside stock classes)
+     - 3,802.6
+     - 
 
 Records
 -------
@@ -627,7 +671,8 @@ Records
   checks (C1, C2, TR1, TS1, C3, TR2, TS2, the top on the rebuilt partition C4, TR3, TF3,
   TS3, on the signed-off partition C5, TR4, TF4, TS4, flat timing with one joined SPEF, and on
   F5 C6, TR5, TF5, TS5, TF6, TS6, TF7 and TS7).
-- ``clean_run.rst``: NU1, the README's test command from a fresh checkout as a new reader runs it;
+- ``clean_run.rst``: CR3, the release run of 1.0 in one ``make signoff SIGNOFF_RELEASE=1`` at
+  e463429, with both levels' release sign-off runs, own checks and hold-buffer account; NU1, the README's test command from a fresh checkout as a new reader runs it;
   CR2, the closure run of both levels in one ``make signoff`` at a3232f3, with
   its sign-off runs, own checks, hold-buffer account and the fixes of its top's three sign-off
   failures; CR1, the first clean run, the partition's sign-off CS1 and release run RL1, and the

@@ -1,13 +1,199 @@
 Runs from a clean checkout
 ==========================
 
+Run CR3, the release run
+------------------------
+
+CR3 is one ``make signoff SIGNOFF_RELEASE=1 THREADS=8`` at e463429, in a fresh clone with a
+plain ``build/`` folder and no stage of an earlier run, started with only ``PATH`` set and an
+empty ``HOME``. Both sign-off runs inside it are release runs (``--release``): they hold the
+release bars and compare their figures with the committed ``runs/signoff.csv``, CR2's. e463429
+differs from CR2's a3232f3 in the fixes of CR2's top (c7d9b4c and fe6f273: the shift-mode
+timing of the MAC's inputs, the flat check's SDC reader, the grid stage's V7 removal, the
+finish report's labels) and in documents. The thread counts are CR2's.
+
+Partition
+~~~~~~~~~
+
+Every stage of the partition printed CR2's figures, which are CR1's: the same cells, slack, hold,
+hold buffers, clock latencies and router violations. Only the times differ:
+
+====================== ========= ========= ===============================================
+Stage                  CR3       CR2       Result (both runs)
+====================== ========= ========= ===============================================
+synthesis              18 s      13 s      18,944 cells
+floorplan, grid, scan  24 s      22 s      core 93.204 x 89.100 um, 54.02%
+global placement       126 s     105 s
+placement              34 s      29 s      WNS +1.2 ps (ideal clocks)
+clock tree             350 s     259 s     setup +1.1 ps, 16 shift-mode hold cells
+routing                34 min    28 min    overflow 0, 0 router violations, setup +5.4 ps
+8_eco                  54 min    44 min    func 200 cells, shift 60 cells
+8_2_eco                47 min    42 min    func 16 cells, shift 4 cells
+finish                 172 s     138 s     setup +13.9 ps, hold +20.9 SS, +11.2 TT, +5.0 FF, 24,624
+                                           cells, hold buffers 5.93%
+====================== ========= ========= ===============================================
+
+The partition took 2 hours 27 minutes from synthesis to GDS against CR2's 2 hours 3 minutes.
+CR3 ran alone on the machine except for a CI run of 17 minutes at the lowest priority during
+its 8_2_eco stage; the same stages were slower by about the same share throughout, the stages
+before the ECO too, so the difference is the machine's and not the design's.
+
+Its release sign-off run inside ``make signoff`` (``--release``, four cores, 21 minutes, beside
+the top's flow) passed every class, the lock and the record among them::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  ir           2 of 2 items passed, 848 s
+   PASS  drc          3 of 3 items passed, 1144 s
+   PASS  mutants      2 of 2 items passed, 1264 s
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS lbs_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal CR2's recorded ones (setup +14.6 ps at SS, hold 5.0 ps, IR 0.66% and 0.69%,
+39.52 mW, lines 99.8% and branches 99.5%, mutants 29 of 30 and 19 of 20 in control, DRC clean
+on 36 of the 100 windows), as RL1's did on CR1's layout.
+
+Top
+~~~
+
+The grid stage removed the 302 V7 cuts that CR2's top kept outside their M8 strap::
+
+   pdn: VDD: 44854 V7 vias, 0 outside the M8 straps removed
+   pdn: VSS: 44847 V7 vias, 302 outside the M8 straps removed
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+Every other stage printed CR2's figures, since the removed cuts lie on M7 and M8 over the strip,
+where the top routes no signal; only the times differ:
+
+====================== ========= ========= ============================================================
+Stage                  CR3       CR2       Result (both runs)
+====================== ========= ========= ============================================================
+abstract               146 s     89 s      306 of 327 inputs reach only deselected D pins in shift mode
+synthesis to placement 391 s     261 s     bus route overflow 0, worst bank cut 35.5%; placement WNS
+                                           -1.4 ps (ideal clocks), 18,945 cells
+clock tree             355 s     325 s     setup +8.2 ps, hold +11.4 SS, +4.9 FF; shift round 3 cells
+routing                27 min    28 min    overflow 0, 0 router violations, setup +17.9 ps, hold +3.8
+                                           SS, -7.1 FF, 22,481 cells, hold buffers 2.86%
+8_eco                  44 min    57 min    func 211 cells, shift 5 cells, 0 router violations
+8_2_eco                22 min    23 min    func 1 cell, 0 router violations
+8_3_eco                30 s      23 s      ``budget: every port input within its budget``
+finish                 234 s     264 s     setup +17.9 ps, hold +8.6 SS, +10.2 TT, +5.0 FF, 22,698
+                                           cells, 3,780.2 um2, hold buffers 3.25%
+====================== ========= ========= ============================================================
+
+The finish stage's clock lines at the top's ``core_clk`` pin now carry only the clock that the
+level has, and the macro line counts only the RAM macros (the label fix after CR2)::
+
+   final: core_clk at SS: 5272 registers, latency 481.2 to 548.4 ps (mean 510.4), skew 67.1 ps
+   final: macro clock pins at SS lead the registers' mean by -4.3 to 51.4 ps
+   final: core_clk at TT: 5272 registers, latency 346.0 to 388.6 ps (mean 365.6), skew 42.7 ps
+   final: core_clk at FF: 5272 registers, latency 268.6 to 299.1 ps (mean 283.5), skew 30.6 ps
+
+No MAC input carries a hold buffer before its partition's pin (the budget stage's line above).
+
+Top sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's release sign-off run inside ``make signoff`` (``--release``, eight cores, 26 minutes,
+beside the own checks and the scan shift) passed every class, the three that CR2's top failed
+among them::
+
+   PASS  constrained  19 of 19 items passed, 661 s
+   PASS  ir           2 of 2 items passed, 777 s
+   PASS  drc          3 of 3 items passed, 1559 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS murcia_lbs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+===== ====== ============ ============ ====================================================
+Mode  Corner Setup (ps)   Hold (ps)    Worst hold path
+===== ====== ============ ============ ====================================================
+func  SS     +16.7        +8.6         ``bank_wr_hdr[24]/QN`` to ``u_bank1.desc_rows[454]/D``
+func  TT     +151.4       +10.2        ``bank_wr_hdr[24]/QN`` to ``u_bank1.desc_rows[198]/D``
+func  FF     +228.1       +5.0         ``u_bank0.desc_rows[17]/QN`` to ``u_bank0.desc_rows[81]/SI``
+shift SS     +267.0       +10.4        ``scan_in[71]`` to ``u_bank2.desc_rows[29]/SI``
+shift TT     +459.3       +11.9        ``u_bank3.desc_group[15]/QN`` to ``u_bank3.desc_rows[0]/SI``
+shift FF     +575.6       +5.0         as in func at FF
+===== ====== ============ ============ ====================================================
+
+The worst setup path at SS is the output ``scan_out[7]`` from ``u_port0/scan_out[7]``; the
+worst between registers is +68.0 ps (``bank_wr_hdr[37]/QN`` to a bank's clock gate). IR drop 1.50% on VDD (10.5 mV at a core_clk tree buffer over the
+strip) and 1.27% on VSS (8.9 mV at ``u_port0``) against 2%, on the grid with the V7 cuts
+removed; CR2 read 1.50% and 1.25% on the grid that still had them, and V7X 1.49% and 1.25%.
+The deck found no violation outside the stock classes in the 156 of 779 windows that its seed
+draws, the windows where CR2 found its 91 V7.AUX.1 markers. Power 234.6 mW on the workload,
+lines 99.8% and branches 99.6%, mutants 30 of 30 and 20 of 20 in control, LVS with 0 shorts
+and 0 opens of 25,377 nets. Every figure of the record lay within 2% of CR2's recorded ones,
+so ``runs/signoff.csv`` stays as it was.
+
+The own checks, on CR3's layouts, in the same ``make signoff``:
+
+============================ ======== ===========================================================
+Check                        Result   Figures
+============================ ======== ===========================================================
+``xcheck``                   passed   0 unknown control bits
+``scan-shift``               passed   every chain of both levels (76 at the top)
+``hold_buffers``             passed   5.93% and 3.25%
+``slvt_share``               passed   0.28% and 0.15%
+``floorplan_targets``        passed   54.02%, channels 6.012 um
+``flat_timing``              passed   setup +13.01 ps at SS; hold +8.58 / +10.22 / +5.00 ps
+                                      functional and +2.53 / +9.91 / +5.04 ps in shift mode at
+                                      SS / TT / FF
+``clock_tree``               passed   across the hierarchy 70.6 ps of skew and 548.4 ps of
+                                      insertion at SS
+``spef_annotation``          passed
+``ir_drop``                  passed   partition 0.72% and 0.81%, top 0.88% and 0.80%, stacked
+                                      1.60% and 1.62%
+``checks-selftest``          passed   every check fails on its bad case
+============================ ======== ===========================================================
+
+The flat check's shift-mode sessions, which stopped in CR2, ran in CR3 and gave the figures that
+``make check-flat_timing`` gave on CR2's layouts at c7d9b4c. Shift-mode hold into the
+partitions' registers reads +35.17, +17.86 and +6.69 ps at SS, TT and FF.
+
+Hold-buffer account of CR3 (``make hold-account`` with the two sign-off runs), equal to CR2's::
+
+   hold-account: lbs_port: 3671 hold buffers (prefix hold), 267.6 of 4512.2 um2 of 24624 standard cells, 5.93% (limit under 8.0%)
+   hold-account: lbs_port: scan inputs (SI pins)                   2732 buffers,  199.2 um2 (74.4% of hold buffers)
+   hold-account: lbs_port: boundary inputs (from an input port)     939 buffers,   68.5 um2 (25.6% of hold buffers)
+   hold-account: murcia_lbs: 1687 hold buffers (prefix hold), 123.0 of 3780.2 um2 of 22698 standard cells, 3.25% (limit under 8.0%)
+   hold-account: murcia_lbs: macro inputs                             109 buffers,    7.9 um2 (6.5% of hold buffers)
+   hold-account: murcia_lbs: scan inputs (SI pins)                   1192 buffers,   86.9 um2 (70.7% of hold buffers)
+   hold-account: murcia_lbs: boundary inputs (from an input port)       0 buffers,    0.0 um2 (0.0% of hold buffers)
+   hold-account: murcia_lbs: other                                    386 buffers,   28.1 um2 (22.9% of hold buffers)
+
+The partition has no macro-input and no other hold buffers.
+
+``make handoff-check`` passed on CR3's hand-off: 671 pins in each view of ``lbs_port`` and 1,382
+in each of ``murcia_lbs``, in OpenROAD and OpenSTA, and the bad case failed as it must. The
+partition's views were written one corner a session, and each has its own corner's delays: the
+fastest clock-to-output arc from ``core_clk`` reads 134.0 ps at SS, 87.7 ps at TT and 61.9 ps
+at FF, the slowest 833.6, 549.6 and 397.4 ps (every ``cell_rise`` value of the rising-edge arcs
+of ``lbs_port_SS.lib``, ``_TT`` and ``_FF``).
+
+Time and differences
+~~~~~~~~~~~~~~~~~~~~
+
+CR3 took 4 hours 55 minutes from the clone to the end of ``make signoff``: the partition 2 hours 27
+minutes, the top 2 hours 0 minutes from the abstract to the hand-off, and the sign-off runs and
+own checks after it 29 minutes. Every figure that CR3's flow printed is CR2's, and so are the
+sign-off figures at both levels, but for the top's IR drop on VSS (1.27% against 1.25%) and
+its DRC (none against 91 markers), both from the grid stage's V7 removal. The partition's
+stages took 15 to 35% longer than CR2's, with nothing else running through routing, and the
+top's ECO rounds took less (44 and 22 minutes against 57 and 23), where CR2's first round ran
+beside the partition's sign-off; the detailed router's passes over the whole block set those
+times. A CI run of 17 minutes ran at the lowest priority beside the partition's second ECO
+round.
+
+
 Run NU1, the README followed from a fresh checkout
 --------------------------------------------------
 
 NU1 follows the README as a new reader would: a fresh clone of 57b8d4e, no build link (so a
 plain ``build/`` folder), and ``make ci`` as the README's test command gives it, started with only
-``PATH`` set and an empty ``HOME``, without ``FLOW_HOME`` or ``PDK_ROOT``. It ran beside CR3's
-partition at the lowest scheduling priority and passed in 13 minutes 15 seconds (43 minutes of
+``PATH`` set and an empty ``HOME``, without ``FLOW_HOME`` or ``PDK_ROOT``. It ran at the lowest
+scheduling priority beside the partition of an earlier attempt at the release run, which the
+machine's shutdown ended during the top's routing; CR3 below started again from a fresh clone and passed in 13 minutes 15 seconds (43 minutes of
 CPU). Every check in it passed; the four sign-off runs inside it, which leave checks out, ended
 in ``SIGNOFF PARTIAL`` as such runs do, and the tree stayed clean (``git status`` empty).
 

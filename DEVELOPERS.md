@@ -72,7 +72,7 @@ A stage's `.sum` records its inputs by their paths under the build folder, so
 checks (`make checks`, `make checks-selftest`, `make xcheck`,
 `make scan-shift`). The four-state check and the partition's sign-off run
 beside the top's flow, and the top's sign-off beside the own checks, each with
-its log in `build/logs`. It takes about 4 hours 45 minutes (run CR2). After a change that moves
+its log in `build/logs`. It takes about 5 hours (4 hours 55 minutes in run CR3). After a change that moves
 the sign-off figures, `make signoff SIGNOFF_RECORD=1` records them in
 `runs/signoff.csv`, which is then committed; without it the record check
 compares the runs with that file and fails on a moved figure.

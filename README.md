@@ -14,83 +14,70 @@ each level's boundary is in
 
 <img src="runs/murcia_lbs_route.png" width="420" alt="routed murcia_lbs">
 
-Routed `murcia_lbs` of the clean run CR2 (a3232f3): the four partitions in a
+Routed `murcia_lbs` of the release run CR3 (e463429): the four partitions in a
 row along the north edge, the bank strip with its eight macros along the south
 edge.
 
 ## Release 1.0
 
-Release 1.0 is not made, because the top is not signed off. CR2, one
-`make signoff SIGNOFF_RECORD=1` from a clean checkout of a3232f3 with a fresh
-build folder, signed off the partition
-(`SIGNOFF PASS lbs_port: 28 passed`) and built the top to GDS and its
-hand-off with no hold buffer on a MAC input, but the top's sign-off ended in
-`SIGNOFF FAIL murcia_lbs (not signed off): 26 passed; failed: ir, drc, constrained`,
-and the own check `flat_timing` failed in its shift-mode sessions. Each cause
-is found and fixed (c7d9b4c, and fe6f273 for the shift-mode clock of the MAC
-inputs):
+Release 1.0 is the design at e463429, signed off at both levels by CR3: one
+`make signoff SIGNOFF_RELEASE=1 THREADS=8` from a clean checkout of e463429
+with a fresh build folder (not a link), whose two sign-off runs are release
+runs (`signoff run --release`, which hold the release bars and compare every
+main figure with the committed `runs/signoff.csv`):
 
-- `constrained`: the shift-mode cut at the partitions' MAC-input pins left 568
-  crossings from `scan_clk` to `scan_clk_port` unbounded; the MAC's inputs
-  are now timed against `scan_clk_port` in shift mode, the clock that
-  captures them, so the cut lies inside one clock (run TS9 on CR2's layout
-  at fe6f273: constrained, sdc, slack, exceptions, clocks and corners pass).
-- `ir`: the reworked grid passes sign-off's IR drop (1.50% on VDD, 1.25% on
-  VSS against 2%), so the pending row that covered it is removed.
-- `drc`: 302 one-cut V7 vias where the bank grids' M7 straps end 17 nm inside
-  an M8 strap (V7.AUX.1); the grid stage now removes them. This changes the
-  top's grid, so it needs the top's next run.
-- `flat_timing`: the flat check's SDC reader had no rule for the queries of
-  the shift-mode cut; it now has, and the check passes on CR2's layouts.
+    SIGNOFF PASS lbs_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS murcia_lbs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The release waits for the next clean run, at a commit with these fixes
-(`make signoff SIGNOFF_RELEASE=1` makes its sign-off runs release runs). The
-partition alone passed the release bars on CR1's layout, which CR2 repeats
-to the figure (RL1, `SIGNOFF PASS lbs_port: 29 passed`).
+In the same run every own check passed (`make checks`, `make checks-selftest`,
+`make xcheck`, `make scan-shift`), and the hold buffers take 5.93% of the
+partition's standard-cell area and 3.25% of the top's, against 8%. The
+commits after e463429 add CR3's records, pictures and documents and change
+nothing that `make signoff` reads. What each level hands to chip integration,
+and how it was read back, is in the integration notes.
 
 ## Targets and results
 
-The figures are from CR2 ([runs/clean_run.rst](runs/clean_run.rst)): its
-flow's finish stages, its two sign-off runs (the partition's passed, the
-top's failed on the three items above and passed every other class), its own
-checks, and `make hold-account` on its databases. Timing is on extracted
-parasitics with 5% OCV. The macro's figures rest on its typical view (scaled
-by 1.5 at SS), so they are estimates.
+The figures are from CR3 ([runs/clean_run.rst](runs/clean_run.rst)), the one
+`make signoff SIGNOFF_RELEASE=1` of release 1.0 at e463429: its flow's finish
+stages, its two sign-off runs, its own checks, and `make hold-account` on its
+databases. Timing is on extracted parasitics with 5% OCV. The macro's figures
+rest on its typical view (scaled by 1.5 at SS), so they are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, both sign-off runs of CR2 |
-| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix`, both sign-off runs of CR2 |
-| Setup at SS (extracted) | 0 or better | `lbs_port` +14.6 ps (`tx_side_q[7]` from `tx_ready`); `murcia_lbs` +16.7 ps | CR2's sign-off runs |
-| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +15.4 / +9.1 / +5.0 ps; `murcia_lbs` +8.6 / +10.2 / +5.0 ps | CR2's sign-off runs, `make hold-account` |
-| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +21.6 / +13.2 / +5.0 ps; `murcia_lbs` +10.4 / +11.9 / +5.0 ps | CR2's sign-off runs, `make hold-account` |
-| Flat timing of the hierarchy (one joined SPEF) | 0 or better | setup +13.01 ps at SS; hold +8.58 / +10.22 / +5.00 ps functional and +2.53 / +9.91 / +5.04 ps in shift mode at SS / TT / FF | `make checks` in CR2 (functional); `make check-flat_timing` on CR2's layouts at c7d9b4c and again at fe6f273 (shift mode, whose sessions had stopped in CR2) |
-| Hold buffers | under 8% of standard-cell area | 5.93% (`lbs_port`, 3,671 buffers, 267.6 of 4,512.2 um2); 3.25% (`murcia_lbs`, 1,687 buffers, 123.0 of 3,780.2 um2) | `make hold-account` on CR2 |
-| core_clk skew in a partition | 80 ps | 46.3 ps at SS, 34.3 at TT, 27.5 at FF | CR2's finish stage |
-| core_clk skew across the hierarchy | 100 ps | 70.6 ps at SS, 42.6 at TT, 40.2 at FF | `make check-clock_tree` in CR2 |
-| Insertion delay in a partition | 350 ps | 308.6 ps at SS | CR2's finish stage |
-| Insertion delay from the root | 595 ps | 548.4 ps at SS | `make check-clock_tree` in CR2 |
-| SLVT share | at most 32% | 0.28% (`lbs_port`), 0.15% (`murcia_lbs`) | `make check-slvt_share` in CR2 |
-| Starting utilization of the partition | 54% | 54.02% (core 93.20 x 89.10 um) | CR2's floorplan stage |
-| Die area | at most 8,710 and 73,900 um2 | 8,702.9 and 73,872.8 um2 | CR2's sign-off runs |
-| Channels between partitions | at most 12 um | 6.012 um | `make check-floorplan_targets` in CR2 |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | CR2 |
-| DRC and LVS | no class beyond a stock block's | `lbs_port` clean; `murcia_lbs` LVS clean, DRC 91 V7.AUX.1 in the sampled windows (302 such vias in the database), fixed in the grid stage but not yet rerun | CR2's sign-off runs |
-| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.72% and 0.81% in the partition, 0.88% and 0.79% at the top, 1.60% and 1.61% stacked (vectorless) | `make check-ir_drop` in CR2 |
-| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.66% and 0.69% in the partition; 1.50% and 1.25% at the top on the reworked grid | CR2's sign-off runs |
-| Power at TT on the workload | | 39.52 mW a partition, 234.6 mW in all | CR2's sign-off runs |
+| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, both sign-off runs of CR3 |
+| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix`, both sign-off runs of CR3 |
+| Setup at SS (extracted) | 0 or better | `lbs_port` +14.6 ps (`tx_side_q[7]` from `tx_ready`); `murcia_lbs` +16.7 ps (`scan_out[7]` from `u_port0/scan_out[7]`) | CR3's sign-off runs |
+| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +15.4 / +9.1 / +5.0 ps; `murcia_lbs` +8.6 / +10.2 / +5.0 ps | CR3's sign-off runs, `make hold-account` |
+| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +21.6 / +13.2 / +5.0 ps; `murcia_lbs` +10.4 / +11.9 / +5.0 ps | CR3's sign-off runs, `make hold-account` |
+| Flat timing of the hierarchy (one joined SPEF) | 0 or better | setup +13.01 ps at SS; hold +8.58 / +10.22 / +5.00 ps functional and +2.53 / +9.91 / +5.04 ps in shift mode at SS / TT / FF | `make checks` in CR3 |
+| Hold buffers | under 8% of standard-cell area | 5.93% (`lbs_port`, 3,671 buffers, 267.6 of 4,512.2 um2); 3.25% (`murcia_lbs`, 1,687 buffers, 123.0 of 3,780.2 um2) | `make hold-account` on CR3 |
+| core_clk skew in a partition | 80 ps | 46.3 ps at SS, 34.3 at TT, 27.5 at FF | CR3's finish stage |
+| core_clk skew across the hierarchy | 100 ps | 70.6 ps at SS, 42.6 at TT, 40.2 at FF | `make check-clock_tree` in CR3 |
+| Insertion delay in a partition | 350 ps | 308.6 ps at SS | CR3's finish stage |
+| Insertion delay from the root | 595 ps | 548.4 ps at SS | `make check-clock_tree` in CR3 |
+| SLVT share | at most 32% | 0.28% (`lbs_port`), 0.15% (`murcia_lbs`) | `make check-slvt_share` in CR3 |
+| Starting utilization of the partition | 54% | 54.02% (core 93.20 x 89.10 um) | CR3's floorplan stage |
+| Die area | at most 8,710 and 73,900 um2 | 8,702.9 and 73,872.8 um2 | CR3's sign-off runs |
+| Channels between partitions | at most 12 um | 6.012 um | CR3's floorplan stage, `make check-floorplan_targets` in CR3 |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | CR3 |
+| DRC and LVS | no class beyond a stock block's | clean at both levels in the deck's sampled windows (36 of 100 and 156 of 779); LVS clean | CR3's sign-off runs |
+| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.72% and 0.81% in the partition, 0.88% and 0.80% at the top, 1.60% and 1.62% stacked (vectorless) | `make check-ir_drop` in CR3 |
+| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.66% and 0.69% in the partition; 1.50% and 1.27% at the top | CR3's sign-off runs |
+| Power at TT on the workload | | 39.52 mW a partition, 234.6 mW in all | CR3's sign-off runs |
 | Cells | about 20,000 per partition, 15,000 of the top's own | 17,576 and 14,249 logic cells | CS1, TS6 |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | CR2's sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 and 19; `murcia_lbs` 30 and 20, with the main bench alone | CR2's sign-off runs |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | CR3's sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 of 30 and 19 of 20; `murcia_lbs` 30 and 20, with the main bench alone | CR3's sign-off runs |
 
 ## Status
 
-The partition is signed off on CR2's layout, which is CR1's to the figure:
-its sign-off run in CR2 ended in `SIGNOFF PASS`, and RL1 passed the release
-bars on CR1's. The top is not signed off, as above; its layout CR2 meets
-timing, hold, IR, LVS and every sign-off class but the three that c7d9b4c
-and fe6f273 fix. Every miss that stays stands in
-[signoff/pending](signoff/pending) with its figure.
+Both levels are signed off on CR3's layouts: its partition's release run ended
+in `SIGNOFF PASS lbs_port: 29 passed` and its top's in
+`SIGNOFF PASS murcia_lbs: 30 passed`. Every own check passed in CR3, and the hold buffers are
+5.93% (`lbs_port`) and 3.25% (`murcia_lbs`) of standard-cell area against 8%. The one row of
+[signoff/pending](signoff/pending) is the FIFO unit test's depth 6, a true
+miss at a depth that is not used.
 
 RTL freeze: the RTL is frozen as it stands at 6631ab6. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit
@@ -108,16 +95,16 @@ Closed:
   leaves moved onto leaf nets in the tree stage, the top's tree balanced
   against the partition's insertion delay at TT), global route with no
   overflow and its repairs inside the incremental global route, detailed route
-  with no router violation, the routed ECO in both modes, fill, netlist, SPEF
-  and GDS. The hand-off (`make handoff`) writes each timing view and each
-  mode's SDC at each corner in a session of its own; `make handoff-check`
-  reads every LEF and Liberty view back in OpenROAD and OpenSTA and fails on
-  its bad case; `make hold-account` gives the hold buffers by class.
-- Both levels from a clean checkout in one `make signoff` (CR2, 4 hours 42
-  minutes at a3232f3): the partition signed off in it, the top to GDS and
-  hand-off with no hold buffer on a MAC input, the budget stage passing, and
-  the own checks run (all but `flat_timing` passed).
-- The partition signed off (CR2, CS1) and through the release bars (RL1).
+  with no router violation, the routed ECO in both modes, the budget stage on
+  the MAC inputs, fill, netlist, SPEF and GDS. The hand-off (`make handoff`)
+  writes each timing view and each mode's SDC at each corner in a session of
+  its own; `make handoff-check` reads every LEF and Liberty view back in
+  OpenROAD and OpenSTA and fails on its bad case; `make hold-account` gives
+  the hold buffers by class.
+- Release 1.0: both levels from a clean checkout in one
+  `make signoff SIGNOFF_RELEASE=1` (CR3, 4 hours 55 minutes at e463429), both
+  sign-off runs release runs that passed, with every own check, the
+  four-state check and the scan shift simulation passing in the same run.
 - Shift mode: `scan_clk_port` carries the partitions' port registers' real
   clock at the top. Both levels' shift SDCs cut the D checks of the stitched
   scan flops, which the scan mux deselects, and the top also cuts the checks
@@ -125,35 +112,27 @@ Closed:
   timed against the clock that captures them there (the design plan, section
   Clocks, modes and resets).
 - The top's port budgets count from the top's own registers' mean, in the
-  plan, the SDC and the flat check alike (flat timing passed on F5 and TF7,
-  and in CR2's functional mode).
+  plan, the SDC and the flat check alike.
 - The top's ECO-only margins are gone (the real port clock, and the views'
   check arcs measured again with the derates).
 - The project's own checks, each seen to fail on its bad case
-  (`make checks-selftest`, passed in CR2), besides the four-state simulation
+  (`make checks-selftest`, passed in CR3), besides the four-state simulation
   (`make xcheck`) and the scan shift simulation (`make scan-shift`), both of
-  which passed in CR2 at both levels.
+  which passed in CR3 at both levels.
 - IR drop at the top: the reworked grid carries the sign-off command's
-  charge (1.50% and 1.25% in CR2's sign-off run).
+  charge (1.50% and 1.27% in CR3's sign-off run), and the grid stage removes the
+  V7 cuts that stood outside their M8 strap (no V7.AUX.1 in CR3).
 
 Open:
 
-- The top's sign-off. CR2's top failed `constrained`, `ir` (the pending row
-  with nothing left under it) and `drc` (V7.AUX.1), and the own check
-  `flat_timing` failed in shift mode. Each is fixed (c7d9b4c, fe6f273), and
-  on CR2's layout the fixed constraint classes pass (TS9) and the flat check
-  passes; with the grid fix applied to a scratch copy of CR2 (V7X), sign-off's
-  IR and DRC classes passed (1.49% and 1.25%; no V7.AUX.1). The V7 fix
-  changes the grid, so only the next clean run can show the top signed off;
-  then release 1.0 at that run's commit, for which
-  `make signoff SIGNOFF_RELEASE=1` compares with CR2's recorded figures.
-- Sign-off's DRC runs the deck on a sample of the top's windows (156 of 779
-  in CR2 and V7X, drawn by the command's seed); the other windows of the top
-  were not checked by the deck in any run.
+- Sign-off's DRC runs the deck on a sample of the windows: 36 of the
+  partition's 100 and 156 of the top's 779, drawn by the command's seed (the
+  same windows in CR2, V7X and CR3); the other windows were not checked by
+  the deck in any run.
 - Each routed ECO round runs the detailed router's passes over the whole block
-  however few nets it changed (9 to 25 minutes a round at twelve threads), so
-  a clean run of both levels with its sign-off and own checks takes 4 hours
-  42 minutes on this machine (CR2).
+  however few nets it changed (44 to 54 minutes for the first round and 22 to 47 for the second in CR3), so a clean run of
+  both levels with its sign-off and own checks takes 4 hours 55 minutes on this
+  machine (CR3).
 - The partition's views see a sharp edge at every pin, which leaves paths out
   of a partition about 3.5 ps better at SS than flat timing reads them. The
   top's own hand-off views keep `write_timing_model`'s plain check values.
@@ -172,6 +151,9 @@ Open:
   sign-off's run `order,order_full`), and the bounds of `partial_turn` (at
   most 8 of 16 later cells may pass the lone cell) and `lend_turn` are partly
   judgements.
+- The register-file macro has only a typical timing view, so every figure
+  that rests on a macro path is an estimate (the integration notes, Limits of
+  the views).
 
 ## Tools
 
