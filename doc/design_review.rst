@@ -277,8 +277,8 @@ Findings of the layout
        reserved), the bank macros have M5 straps of 0.216 um every 1.08 um
        and M6 straps every 2.7 um, and M8 has 1.44 um straps 1.0 um apart,
        a pair straddling each feed row (the third attempt of the grid runs).
-     - top sign-off ``ir`` in CR2 (1.50% and 1.25%) and in the next clean
-       run; the own check ``ir_drop``
+     - top sign-off ``ir`` in CR2 (1.50% and 1.25%) and CR3 (1.50% and
+       1.27%); the own check ``ir_drop``
    * - L5
      - The routing stage repaired timing ahead of its incremental global
        route, so the nets it changed kept their old guides, and later ECO
@@ -286,7 +286,8 @@ Findings of the layout
      - minor
      - The incremental global route starts before each repair and ends after
        the legalization that follows it.
-     - routing stage of the next full run of each level
+     - routing stage of CR2 and CR3 at both levels; CR3's ECO rounds logged
+       no RSZ-0074
    * - L6
      - In shift mode the partitions' views kept the functional hold checks at
        their input pins, which inside the partition end at scan flops' D pins
@@ -314,7 +315,8 @@ Findings of the layout
      - serious
      - The grid stage removes every V7 via that lies outside the M8 straps
        of its net, and prints how many it removed.
-     - the top's next full run (sign-off drc and ir)
+     - CR3 (302 VSS cuts removed in the grid stage; sign-off ``drc`` with
+       no V7.AUX.1 in the same windows, ``ir`` 1.50% and 1.27%)
    * - L8
      - The flat timing check reads the top's SDC in an interpreter that only
        records SDC commands. The shift-mode cut at the view pins asks
@@ -325,4 +327,13 @@ Findings of the layout
      - The reader answers that every partition copy is hierarchical in the
        flat netlist, so the cut at view pins is left out of flat timing, and
        still stops on any other query it has no rule for.
-     - ``make check-flat_timing`` on CR2's layouts
+     - ``make check-flat_timing`` on CR2's layouts, ``make checks`` in CR3
+   * - L9
+     - A partition's timing views written in one session with several
+       corners loaded would each take the slow corner's delays, so the fast
+       view would hide hold misses at the top.
+     - serious
+     - Each view is written in a session of its own that loads only its
+       corner's libraries, at both levels.
+     - CR3's partition views: the fastest clock-to-output arc reads 134.0,
+       87.7 and 61.9 ps at SS, TT and FF

@@ -29,7 +29,7 @@ Outlines
 Level        Die (um)                Area (um2)  Core (um)                     Run
 ============ ======================= =========== ============================= =====
 lbs_port     95.364 x 91.26          8,702.9     93.204 x 89.10                CR1
-murcia_lbs   407.754 x 181.17        73,872.8    405.594 x 177.93              CR2
+murcia_lbs   407.754 x 181.17        73,872.8    405.594 x 177.93              CR3
 ============ ======================= =========== ============================= =====
 
 In TF6 the partitions stand at x = 4.128, 105.504, 206.88 and 308.256 um with
@@ -147,7 +147,8 @@ South edge             Dir    Pins  x (um)
 The chip feeds the top on its M9 straps, eight for each net, 1.92 um wide and
 177.948 um long, every 50 um from x = 14.600 um (VDD) and x = 11.080 um (VSS).
 The M7 straps end in pin squares of 0.032 um at the north and south edges,
-302 for each net on each edge. The IR-drop figures assume no feed at them.
+302 for each net on the north edge and 246 (VSS) and 245 (VDD) on the south
+edge (CR3's outline report). The IR-drop figures assume no feed at them.
 
 Clocks at the pins
 ------------------
@@ -169,7 +170,7 @@ core_clk
 The chip's tree balances against the insertion delay from the top's
 ``core_clk`` pin to the registers behind it. Across the hierarchy, the
 partitions' registers included, it is as follows, with a BUFx4 driving the pin
-as the SDC assumes (``make check-clock_tree`` in CR2).
+as the SDC assumes (``make check-clock_tree`` in CR3).
 
 ====== ================== ================= ================= ===============
 Corner All 26,228 flops   Mean              Top's own 5,272   Mean
@@ -184,7 +185,7 @@ FF against 100 ps. The top's timing views keep ``core_clk`` propagated, so a
 chip-level timer sees this delay through them. Measured in each view's own
 session, with a sharp edge at the pin, the top's registers have a mean of
 504.8 ps at SS, 362.2 ps at TT and 281.4 ps at FF (``murcia_lbs_*_clock.rpt``
-of the hand-off, CR2).
+of the hand-off, CR3).
 
 Inside the top, each partition's ``core_clk`` pin is reached at 243.4 to
 248.2 ps at SS, 183.4 to 187.5 ps at TT and 151.1 to 155.0 ps at FF (TF6's
@@ -221,10 +222,10 @@ buffers that put a MAC input past those 40 ps at SS. In CR1 it found 1,063 of
 them on all 568 MAC inputs, put there by the top's shift-mode hold repair of
 functional checks at the partitions' input pins, which shift mode never uses,
 and stopped. The top's shift constraints now cut those hold checks (see
-scan_clk and shift mode), and in CR2 no MAC input carries a hold buffer before
+scan_clk and shift mode), and in CR2 and CR3 no MAC input carries a hold buffer before
 its partition's pin (``flow/mac_hold.tcl`` on the finished top) and the stage
 printed ``budget: every port input within its budget``. Functional flat
-timing of CR2 meets setup at SS with +13.01 ps to spare. The
+timing of CR3 meets setup at SS with +13.01 ps to spare. The
 MAC holds its port clock low in shift mode and holds ``port_rst_nP`` low while
 the clock starts or stops.
 
@@ -275,9 +276,9 @@ M9 carry power only. One M7 track in three is kept free over the whole top for
 the other planes' striping buses: the top holds a routing obstruction 0.030 um
 wide on every third M7 track, on the track grid's first track at x = 0.016 um
 and every 0.192 um after it, over the full height of the die (2,124 tracks,
-CR2). The chip may route on those tracks across the block.
+CR3). The chip may route on those tracks across the block.
 
-The top's grid, the reworked one, as the outline report reads it from CR2's
+The top's grid, the reworked one, as the outline report reads it from CR3's
 hand-off:
 
 ====== =============== ============ ================================ ===============================
@@ -319,21 +320,21 @@ and the stacked figure adds the partition's own drop to it.
 ==================================== ====== ================= ================= ======================
 Part                                 Limit  VDD               VSS               Run
 ==================================== ====== ================= ================= ======================
-``lbs_port``, own check              1%     0.72% (5.05 mV)   0.81% (5.69 mV)   ``ir_drop`` in CR2
-``murcia_lbs`` to the partitions     2%     0.88% (6.14 mV)   0.79% (5.55 mV)   ``ir_drop`` in CR2
-both levels stacked                  3%     1.60% (11.19 mV)  1.61% (11.25 mV)  ``ir_drop`` in CR2
-``lbs_port``, sign-off               1%     0.66% (4.6 mV)    0.69% (4.8 mV)    CR2 (as CS1)
-``murcia_lbs``, sign-off             2%     1.50% (10.5 mV)   1.25% (8.8 mV)    CR2's top sign-off run
+``lbs_port``, own check              1%     0.72% (5.05 mV)   0.81% (5.69 mV)   ``ir_drop`` in CR3
+``murcia_lbs`` to the partitions     2%     0.88% (6.14 mV)   0.80% (5.63 mV)   ``ir_drop`` in CR3
+both levels stacked                  3%     1.60% (11.19 mV)  1.62% (11.33 mV)  ``ir_drop`` in CR3
+``lbs_port``, sign-off               1%     0.66% (4.6 mV)    0.69% (4.8 mV)    CR3 (as CS1, CR2)
+``murcia_lbs``, sign-off             2%     1.50% (10.5 mV)   1.27% (8.9 mV)    CR3's top sign-off run
 ==================================== ====== ================= ================= ======================
 
 The own check draws 28.14 mW in a partition and 142.07 mW in the whole top at
-TT (vectorless, CR2). The sign-off command adds the locked 1.5 mW to each
+TT (vectorless, CR3). The sign-off command adds the locked 1.5 mW to each
 macro's own view power instead of taking 1.5 mW as the whole, about 7.4 mW a
 macro, on a workload power of 234.6 mW; the reworked grid carries that charge
-within the top's 2% (CR2), where the earlier grid read 4.30% (TS6). CR2's grid
-still holds the 302 V7 cuts that c7d9b4c removes; they joined the bank grids'
-M7 strap ends to an M8 strap through a 17 nm overlap, so the next run's
-figure may differ slightly.
+within the top's 2% (CR3), where the earlier grid read 4.30% (TS6). CR3's grid
+stage removed the 302 V7 cuts that CR2's grid still held, which joined the
+bank grids' M7 strap ends to an M8 strap through a 17 nm overlap; the top's
+sign-off drop on VSS moved from 1.25% (CR2) to 1.27%.
 
 Resets
 ------
@@ -417,7 +418,7 @@ murcia_lbs   76        16p to 16p + 15: partition p's chains,       34,312      
 The lengths are those of CR1's scan stage at both levels. Every chain has at
 most 700 flops and lies in one level and one clock domain. Each SDFHx1 stage
 inverts, so a chain of even length comes out uninverted. The shift test
-``make scan-shift`` passed on every chain of both levels in CR2. The top's chains come out on ``scan_in`` and ``scan_out`` 0 to 75
+``make scan-shift`` passed on every chain of both levels in CR3. The top's chains come out on ``scan_in`` and ``scan_out`` 0 to 75
 of the south edge, bits 16p to 16p + 15 for partition p and 64 to 75 for the
 top's own flops.
 
@@ -440,26 +441,25 @@ that are not buffers, and sorts it by those loads: macro inputs first, then
 scan inputs (SI pins), then boundary inputs when the chain starts at an input
 port, and other paths. It then reads the worst hold of each mode and corner
 from the sign-off run of that database, whose report must name the database's
-checksum among its inputs. The account of CR2's two levels with CR2's sign-off
-runs (the top's run failed the three items named above, none of them a timing
-item):
+checksum among its inputs. The account of CR3's two levels with CR3's release
+sign-off runs, both of which passed (CR2's account gave the same figures):
 
 ============ ======= ======= ========================== ======= =========== ============ ==========
 Level        Run     Buffers Area                       Macro   Scan inputs Boundary     Other
                                                         inputs              inputs
 ============ ======= ======= ========================== ======= =========== ============ ==========
-lbs_port     CR2     3,671   267.6 of 4,512.2 um2,      0       2,732       939          0
+lbs_port     CR3     3,671   267.6 of 4,512.2 um2,      0       2,732       939          0
                              5.93% (limit under 8%)             (199.2 um2) (68.5 um2)   (0.0 um2)
-murcia_lbs   CR2     1,687   123.0 of 3,780.2 um2,      109     1,192       0            386
+murcia_lbs   CR3     1,687   123.0 of 3,780.2 um2,      109     1,192       0            386
                              3.25% (limit under 8%)     (7.9    (86.9 um2)               (28.1 um2)
                                                         um2)
 ============ ======= ======= ========================== ======= =========== ============ ==========
 
-Of the partition's 939 boundary buffers in CR2, 557 are on the MAC inputs
+Of the partition's 939 boundary buffers in CR3, 557 are on the MAC inputs
 (``rx_data`` 510, ``rx_side`` 46, ``rx_valid`` 1), inside the 440 ps that the
 partition closes against, and 382 on the fabric, flow-control and register-bus
 inputs. The partition puts no hold buffer on a macro input, and the rest of
-its hold buffers all feed scan inputs. At the top of CR2 none is on a
+its hold buffers all feed scan inputs. At the top of CR3 none is on a
 boundary input, the 109 on macro inputs are on the bank macros' inputs, and
 the 386 others are on the remaining paths, the ones that end at
 D pins or partition pins; the account does not split them further.
@@ -472,8 +472,8 @@ Worst hold slack by mode and corner, from the runs' timing reports:
 
    * - Mode
      - Corner
-     - ``lbs_port`` (CR2)
-     - ``murcia_lbs`` (CR2)
+     - ``lbs_port`` (CR3)
+     - ``murcia_lbs`` (CR3)
    * - func
      - SS
      - +15.4 ps at ``u_assembler.voq[0].u_state.crd_in/D``
@@ -502,34 +502,34 @@ Worst hold slack by mode and corner, from the runs' timing reports:
 Hand-off files
 --------------
 
-``make handoff`` writes these into ``build/handoff/LEVEL``. In CR2 it
+``make handoff`` writes these into ``build/handoff/LEVEL``. In CR3 it
 took about 2 minutes at four threads.
 
 =============================== ============================================= ============ ===========================================
 File                            What it is                                    Corner, mode Read in this project by
 =============================== ============================================= ============ ===========================================
-``lbs_port.gds``                layout of CR2, macros as empty cells          all          the top's finish stage (KLayout merge),
-                                                                                           CR2
-``lbs_port.lef``                abstract of CR2, occupied layers blocked      all          every OpenROAD stage of the top, CR2,
+``lbs_port.gds``                layout of CR3, macros as empty cells          all          the top's finish stage (KLayout merge),
+                                                                                           CR3
+``lbs_port.lef``                abstract of CR3, occupied layers blocked      all          every OpenROAD stage of the top, CR3,
                                                                                            ``make handoff-check``
-``lbs_port_SS.lib`` and         timing model of CR2 on its SPEF, core_clk     SS, TT, FF   Yosys (SS, the top's synthesis), every
-``_TT``, ``_FF``                propagated, port_clk ideal                    both modes   OpenROAD stage of the top, CR2 (OpenSTA),
+``lbs_port_SS.lib`` and         timing model of CR3 on its SPEF, core_clk     SS, TT, FF   Yosys (SS, the top's synthesis), every
+``_TT``, ``_FF``                propagated, port_clk ideal                    both modes   OpenROAD stage of the top, CR3 (OpenSTA),
                                                                                            the own checks, ``make handoff-check``
-``lbs_port.v``                  netlist of CR2                                all          the own checks' flat sessions (OpenSTA)
-``lbs_port.spef``               parasitics of CR2 from the finish stage       one          the views' sessions, the own checks
+``lbs_port.v``                  netlist of CR3                                all          the own checks' flat sessions (OpenSTA)
+``lbs_port.spef``               parasitics of CR3 from the finish stage       one          the views' sessions, the own checks
                                                                                            (flat, timing, annotation, IR drop)
-``lbs_port_func_SS.sdc`` and    constraints as read on CR2 with its SPEF,     each corner, nothing: the flow and sign-off read
+``lbs_port_func_SS.sdc`` and    constraints as read on CR3 with its SPEF,     each corner, nothing: the flow and sign-off read
 the other five                  clocks propagated, budgets resolved           each mode    ``constraints/``
 ``lbs_port_outline.rpt``        die, pins by edge, supply pins and straps     all          nothing (source of the tables above)
-``murcia_lbs.gds``              layout of CR2 with the partitions merged      all          CR2
-``murcia_lbs.lef``              abstract of CR2                               all          ``make handoff-check``
-``murcia_lbs_SS.lib`` and       timing model of CR2 on its SPEF, core_clk     SS, TT, FF   ``make handoff-check``
+``murcia_lbs.gds``              layout of CR3 with the partitions merged      all          CR3
+``murcia_lbs.lef``              abstract of CR3                               all          ``make handoff-check``
+``murcia_lbs_SS.lib`` and       timing model of CR3 on its SPEF, core_clk     SS, TT, FF   ``make handoff-check``
 ``_TT``, ``_FF``                propagated, port clocks ideal                 both modes
 ``murcia_lbs_*_clock.rpt``      the top's register latency in each view's     SS, TT, FF   nothing
                                 session
-``murcia_lbs.v``                netlist of CR2                                all          the own checks' flat sessions
-``murcia_lbs.spef``             parasitics of CR2 from the finish stage       one          the views' sessions, the own checks
-``murcia_lbs_func_SS.sdc`` and  constraints as read on CR2 with its SPEF      each corner, nothing
+``murcia_lbs.v``                netlist of CR3                                all          the own checks' flat sessions
+``murcia_lbs.spef``             parasitics of CR3 from the finish stage       one          the views' sessions, the own checks
+``murcia_lbs_func_SS.sdc`` and  constraints as read on CR3 with its SPEF      each corner, nothing
 the other five                                                                each mode
 ``murcia_lbs_outline.rpt``      as for the partition                          all          nothing
 =============================== ============================================= ============ ===========================================
@@ -552,11 +552,20 @@ figures differ by a few ps (515.3 ps at SS in TS6 against 510.5 ps).
 ``make handoff-check`` reads each LEF in OpenROAD and each Liberty view in
 OpenROAD and in OpenSTA, fails on any warning or error of the readers, and
 compares every view's pins with the LEF's pins and directions and with the
-other corners'. On the hand-off of CR2 it passes in both tools: 671 pins
+other corners'. On the hand-off of CR3 it passes in both tools: 671 pins
 in each view of ``lbs_port`` and 1,382 in each view of ``murcia_lbs``, supply
 pins included, with no message from the readers. It then fails, as it must, on
 the bad case ``tests/cases/handoff_bad_lbs_port_SS.lib`` (a view cut down to two
 pins, one with an unknown direction), for the reasons the case lists.
+
+Each timing view of either level is written in a session of its own that
+loads only its corner's libraries (``flow/abstract.tcl``, one corner a
+session), since with several corners loaded every view would take the slow
+corner's delays and a chip-level timer would read hold at the fast corner too
+kindly. In CR3's partition views the fastest clock-to-output arc reads
+134.0 ps at SS, 87.7 ps at TT and 61.9 ps at FF and the slowest 833.6, 549.6
+and 397.4 ps (every ``cell_rise`` value of the rising-edge arcs), so each view
+carries its own corner's delays.
 
 Limits of the views
 -------------------
@@ -573,7 +582,7 @@ Limits of the views
   described under scan_clk and shift mode, so a port register away from that
   mean is timed within half the port tree's skew.
 - The Liberty area is the cells' area (5,623.1 um2 for ``lbs_port`` and
-  28,494.9 um2 for ``murcia_lbs`` in CR2's views), not the outline. The
+  28,494.9 um2 for ``murcia_lbs`` in CR3's views), not the outline. The
   LEF gives the outline.
 - The views are written with a sharp edge at every input, without the BUFx4
   of the SDCs, and the register latencies beside them are measured that way.

@@ -167,7 +167,7 @@ The partition has no macro-input and no other hold buffers.
 ``make handoff-check`` passed on CR3's hand-off: 671 pins in each view of ``lbs_port`` and 1,382
 in each of ``murcia_lbs``, in OpenROAD and OpenSTA, and the bad case failed as it must. The
 partition's views were written one corner a session, and each has its own corner's delays: the
-fastest clock-to-output arc from ``core_clk`` reads 134.0 ps at SS, 87.7 ps at TT and 61.9 ps
+fastest clock-to-output arc reads 134.0 ps at SS, 87.7 ps at TT and 61.9 ps
 at FF, the slowest 833.6, 549.6 and 397.4 ps (every ``cell_rise`` value of the rising-edge arcs
 of ``lbs_port_SS.lib``, ``_TT`` and ``_FF``).
 
