@@ -34,9 +34,10 @@ finish                 172 s     138 s     setup +13.9 ps, hold +20.9 SS, +11.2 
 ====================== ========= ========= ===============================================
 
 The partition took 2 hours 27 minutes from synthesis to GDS against CR2's 2 hours 3 minutes.
-CR3 ran alone on the machine except for a CI run of 17 minutes at the lowest priority during
-its 8_2_eco stage; the same stages were slower by about the same share throughout, the stages
-before the ECO too, so the difference is the machine's and not the design's.
+Nothing else ran on the machine through the partition's first ECO round; a CI run of 17
+minutes at the lowest priority ran beside its second. Every stage printed the same figures, so
+the longer times are not the design's; the stages before the ECO, with nothing beside them,
+were 10 to 35% slower than CR2's too.
 
 Its release sign-off run inside ``make signoff`` (``--release``, four cores, 21 minutes, beside
 the top's flow) passed every class, the lock and the record among them::

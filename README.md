@@ -6,9 +6,9 @@ switch chip, on ASAP7 at a 1.0625 GHz core clock. Each port partition
 destination and spreads them over four middle banks in the top
 (`murcia_lbs`), which deliver to the destination partition, where every
 source's cells are put back in order. The specification is
-[doc/plan.rst](doc/plan.rst), the pins and registers are in
-[doc/interface.rst](doc/interface.rst), the review table is
-[doc/design_review.rst](doc/design_review.rst), and what the chip needs at
+[Murcia-LBS design plan](doc/plan.rst), the pins and registers are in
+[Murcia-LBS interface](doc/interface.rst), the review table is
+[Murcia-LBS design review](doc/design_review.rst), and what the chip needs at
 each level's boundary is in
 [Murcia-LBS integration notes](doc/integration.rst).
 
@@ -38,7 +38,7 @@ and how it was read back, is in the integration notes.
 
 ## Targets and results
 
-The figures are from CR3 ([runs/clean_run.rst](runs/clean_run.rst)), the one
+The figures are from CR3 ([Runs from a clean checkout](runs/clean_run.rst)), the one
 `make signoff SIGNOFF_RELEASE=1` of release 1.0 at e463429: its flow's finish
 stages, its two sign-off runs, its own checks, and `make hold-account` on its
 databases. Timing is on extracted parasitics with 5% OCV. The macro's figures
@@ -86,7 +86,7 @@ message (the design plan, section RTL freeze).
 Closed:
 
 - Specification, interface notes, review table and integration notes
-  ([doc/integration.rst](doc/integration.rst)), Murphi models and the
+  ([Murcia-LBS integration notes](doc/integration.rst)), Murphi models and the
   reference model (`make model`), full RTL of both levels at plan size
   (`FIFO_DEPTH` 12), the top-level bench (23 tests in its 12 sign-off runs,
   which the release counts alone), and the FIFO unit test.
@@ -173,12 +173,12 @@ of `lbs_port` through global and detailed placement, holds the placed
 partition to its floorplan and scan targets, and runs `signoff run --early` on
 the placed partition and on the synthesized top. `make signoff` builds both
 levels to GDS and runs the sign-off command and every own check; it takes
-hours and stays outside CI. [DEVELOPERS.md](DEVELOPERS.md) says how to set up
+hours and stays outside CI. [Working on Murcia-LBS](DEVELOPERS.md) says how to set up
 the build folder and run single stages.
 
 From a fresh checkout with only `PATH` set and an empty `HOME`, `make ci` took
 13 minutes on this machine and passed (run NU1 in
-[runs/clean_run.rst](runs/clean_run.rst)). Its output holds one line
+[Runs from a clean checkout](runs/clean_run.rst)). Its output holds one line
 `FIFO DEPTH 6 FAIL line rate not held`: depth 6 is the listed miss of the FIFO
 unit test, which expects it (`NOTE depth 6 misses line rate, as the plan
 expects`) and passes on depths 8 to 12. Its four sign-off runs (bench,
