@@ -37,7 +37,7 @@ The partition took 2 hours 27 minutes from synthesis to GDS against CR2's 2 hour
 Nothing else ran on the machine through the partition's first ECO round; a CI run of 17
 minutes at the lowest priority ran beside its second. Every stage printed the same figures, so
 the longer times are not the design's; the stages before the ECO, with nothing beside them,
-were 10 to 35% slower than CR2's too.
+took up to 38% longer than CR2's too.
 
 Its release sign-off run inside ``make signoff`` (``--release``, four cores, 21 minutes, beside
 the top's flow) passed every class, the lock and the record among them::
@@ -63,8 +63,9 @@ The grid stage removed the 302 V7 cuts that CR2's top kept outside their M8 stra
    [INFO PSM-0040] All shapes on net VDD are connected.
    [INFO PSM-0040] All shapes on net VSS are connected.
 
-Every other stage printed CR2's figures, since the removed cuts lie on M7 and M8 over the strip,
-where the top routes no signal; only the times differ:
+Every other stage printed CR2's figures. The removed cuts join M7 to M8, where the top's signal
+wires are 149 um on M7 in all and none on M8 (the sign-off run's wire lengths). Only the times
+differ:
 
 ====================== ========= ========= ============================================================
 Stage                  CR3       CR2       Result (both runs)
@@ -176,15 +177,13 @@ Time and differences
 ~~~~~~~~~~~~~~~~~~~~
 
 CR3 took 4 hours 55 minutes from the clone to the end of ``make signoff``: the partition 2 hours 27
-minutes, the top 2 hours 0 minutes from the abstract to the hand-off, and the sign-off runs and
+minutes, the top 1 hour 59 minutes from the abstract to the hand-off, and the sign-off runs and
 own checks after it 29 minutes. Every figure that CR3's flow printed is CR2's, and so are the
 sign-off figures at both levels, but for the top's IR drop on VSS (1.27% against 1.25%) and
 its DRC (none against 91 markers), both from the grid stage's V7 removal. The partition's
-stages took 15 to 35% longer than CR2's, with nothing else running through routing, and the
-top's ECO rounds took less (44 and 22 minutes against 57 and 23), where CR2's first round ran
-beside the partition's sign-off; the detailed router's passes over the whole block set those
-times. A CI run of 17 minutes ran at the lowest priority beside the partition's second ECO
-round.
+stages took up to 38% longer than CR2's, with nothing else running through its first ECO
+round, and the top's ECO rounds took less (44 and 22 minutes against 57 and 23). A CI run of
+17 minutes ran at the lowest priority beside the partition's second ECO round.
 
 
 Run NU1, the README followed from a fresh checkout
@@ -194,8 +193,8 @@ NU1 follows the README as a new reader would: a fresh clone of 57b8d4e, no build
 plain ``build/`` folder), and ``make ci`` as the README's test command gives it, started with only
 ``PATH`` set and an empty ``HOME``, without ``FLOW_HOME`` or ``PDK_ROOT``. It ran at the lowest
 scheduling priority beside the partition of an earlier attempt at the release run, which the
-machine's shutdown ended during the top's routing; CR3 below started again from a fresh clone and passed in 13 minutes 15 seconds (43 minutes of
-CPU). Every check in it passed; the four sign-off runs inside it, which leave checks out, ended
+machine's shutdown ended during the top's routing (CR3 above started again from a fresh
+clone). NU1 passed in 13 minutes 15 seconds (43 minutes of CPU). Every check in it passed; the four sign-off runs inside it, which leave checks out, ended
 in ``SIGNOFF PARTIAL`` as such runs do, and the tree stayed clean (``git status`` empty).
 
 What a new reader would have missed, and what changed:
