@@ -91,7 +91,10 @@ level has, and the macro line counts only the RAM macros (the label fix after CR
    final: core_clk at TT: 5272 registers, latency 346.0 to 388.6 ps (mean 365.6), skew 42.7 ps
    final: core_clk at FF: 5272 registers, latency 268.6 to 299.1 ps (mean 283.5), skew 30.6 ps
 
-No MAC input carries a hold buffer before its partition's pin (the budget stage's line above).
+No MAC input carries a hold buffer before its partition's pin in the finished top
+(``CHECK_DB=build/murcia_lbs/6_final.odb openroad -exit flow/mac_hold.tcl``, after the run)::
+
+   mac inputs 568, with hold buffers 0, hold buffers on them 0
 
 Top sign-off and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
