@@ -126,12 +126,12 @@ Closed:
 Open:
 
 - Sign-off's DRC runs the deck on a sample of the windows: 36 of the
-  partition's 100 and 156 of the top's 779, drawn by the command's seed (the
-  same windows in CR2, V7X and CR3); the other windows were not checked by
-  the deck in any run.
+  partition's 100 and 156 of the top's 779, drawn by the command's seed (at
+  the top the same 156 in CR2, V7X and CR3); the other windows were not
+  checked by the deck in any run.
 - Each routed ECO round runs the detailed router's passes over the whole block
-  however few nets it changed (44 to 54 minutes for the first round and 22 to 47 for the second in CR3), so a clean run of
-  both levels with its sign-off and own checks takes 4 hours 55 minutes on this
+  however few nets it changed (44 to 54 minutes for the first round and 22
+  to 47 for the second in CR3), so a clean run of both levels with its sign-off and own checks takes 4 hours 55 minutes on this
   machine (CR3).
 - The partition's views see a sharp edge at every pin, which leaves paths out
   of a partition about 3.5 ps better at SS than flat timing reads them. The
