@@ -91,14 +91,13 @@ module lbs_regs (
             rb_valid     <= 4'd0;
             rb_we        <= 4'd0;
             rb_addr      <= 8'd0;
-            reg_rdata    <= 32'd0;
-            reg_ack      <= 1'b0;
         end else begin
             rb_valid <= 4'd0;
 
             case (state)
                 STATE_IDLE: begin
-                    if (req_sync) begin
+                    // An acknowledge still high belongs to an access already served.
+                    if (req_sync && !reg_ack) begin
                         access_we    <= reg_we;
                         access_addr  <= reg_addr;
                         access_wdata <= reg_wdata;
@@ -123,23 +122,36 @@ module lbs_regs (
 
                 STATE_WAIT: begin
                     if (wait_count == 3'd0) begin
-                        reg_rdata <= access_we ? 32'd0 : read_value;
-                        state     <= STATE_ACK;
+                        state <= STATE_ACK;
                     end else begin
                         wait_count <= wait_count - 3'd1;
                     end
                 end
 
                 STATE_ACK: begin
-                    // reg_rdata was loaded one cycle before reg_ack rises.
-                    if (!reg_ack) begin
-                        reg_ack <= 1'b1;
-                    end else if (!req_sync) begin
-                        reg_ack <= 1'b0;
-                        state   <= STATE_IDLE;
+                    if (!req_sync) begin
+                        state <= STATE_IDLE;
                     end
                 end
             endcase
+        end
+    end
+
+    // ACKNOWLEDGE AND READ DATA
+    // A core reset leaves both as they are while the synchronized request is high, so an
+    // acknowledge that the master may have seen stays up until it lowers reg_req, and the access
+    // is not served again. reg_ack rises only while the synchronized request is high, and falls
+    // whenever it is low. reg_rdata is loaded one cycle before reg_ack rises.
+    always @(posedge clk) begin
+        if (!req_sync) begin
+            reg_ack <= 1'b0;
+        end else if (rst_n && state == STATE_ACK) begin
+            reg_ack <= 1'b1;
+        end
+        if (!rst_n && !req_sync) begin
+            reg_rdata <= 32'd0;
+        end else if (rst_n && state == STATE_WAIT && wait_count == 3'd0) begin
+            reg_rdata <= access_we ? 32'd0 : read_value;
         end
     end
 
