@@ -5,8 +5,8 @@ export TMPDIR := /tmp
 THREADS     ?= 8
 BUILD       := build
 
-.PHONY: all ci bench fifo-test spef-test unit model lint lint-atomic_read xcheck scan-shift signoff-function \
-        signoff-function-atomic_read signoff-early signoff clean
+.PHONY: all ci bench fifo-test spef-test unit model lint xcheck scan-shift signoff-function signoff-early \
+        signoff clean
 
 all: ci
 
@@ -44,18 +44,11 @@ LINT = verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUS
 lint:
 	$(call LINT,designs/murcia_lbs.json)
 
-lint-atomic_read: atomic_read-sources
-	$(call LINT,designs/murcia_lbs_atomic_read.json)
-
 # SIGN-OFF GROUPS USED IN CI
 # Each run gets its own folder, since a run empties the one it writes.
 signoff-function:
 	signoff run signoff/lbs_port.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_lbs_port_function
 	signoff run signoff/murcia_lbs.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_murcia_lbs_function
-
-signoff-function-atomic_read: atomic_read-sources
-	signoff run signoff/murcia_lbs_atomic_read.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	    --out $(BUILD)/signoff/ci_murcia_lbs_atomic_read_function
 
 # The top's early run reads the partition's views from TOP_VIEWS, which CI points at its own.
 signoff-early: place-lbs_port synth-murcia_lbs
@@ -66,8 +59,7 @@ signoff-early: place-lbs_port synth-murcia_lbs
 # The top's early run needs only the partition's timing views, so CI makes them from the placed
 # partition with ideal clocks instead of taking the partition through routing, in folders of its
 # own so that the finished views and the top built from them stay as they are.
-ci: lint lint-atomic_read unit fifo-test spef-test xcheck signoff-function signoff-function-atomic_read gpl-lbs_port \
-    check-floorplan
+ci: lint unit fifo-test spef-test xcheck signoff-function gpl-lbs_port check-floorplan
 	$(MAKE) signoff-early ABSTRACT_SOURCE=$(BUILD)/lbs_port/5_place.odb ABSTRACT_CLOCKS=ideal ABSTRACT_SPEF= \
 	    TOP=$(BUILD)/ci/murcia_lbs TOP_VIEWS=$(BUILD)/ci/lbs_port_views
 
@@ -83,6 +75,4 @@ clean:
 include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
-include eco/atomic_read.mk
 include checks/checks.mk
-include eco/atomic_read_checks.mk

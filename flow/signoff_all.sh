@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
-# Both levels from the sources to sign-off, then the ECO top atomic_read built on the 1.0 top and
-# signed off. Every part runs, and the script fails at the end if any part failed. Parts that read
-# nothing the running flow writes go beside it. Only one make with stage prerequisites runs at a
-# time, since each such make rewrites the stages' checksum files. Each part's output goes to
-# BUILD/logs/PART.log.
+# Both levels from the sources to sign-off, with the project's own checks. Every part runs, and
+# the script fails at the end if any part failed. Parts that read nothing the running flow writes
+# go beside it. Only one make with stage prerequisites runs at a time, since each such make
+# rewrites the stages' checksum files. Each part's output goes to BUILD/logs/PART.log.
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
@@ -102,51 +101,29 @@ flow() {
     return $status
 }
 
-# PARTITION AND 1.0 TOP
-# The four-state checks and the partition's sign-off go beside the flow.
+# PARTITION AND TOP
+# The four-state check and the partition's sign-off go beside the flow.
 start_part xcheck make xcheck
-start_part xcheck_atomic_read make xcheck-atomic_read
 if flow final-lbs_port; then
     start_part signoff_lbs_port signoff run signoff/lbs_port.toml "${record[@]}" -j 4 --out "$build/signoff/lbs_port"
     if flow final-murcia_lbs handoff; then
-
-        # ECO
-        # Built beside the 1.0 top's own checks alone, since its stages may take twelve threads.
         start_part checks make checks CHECK_JOBS=3
-        eco=0
-        flow eco-atomic_read && eco=1
 
-        # SIGN-OFF RUNS
-        # The two tops' runs go one after the other. The second also keeps two recording runs
-        # from writing runs/signoff.csv at once, as the wait for the partition's run does.
+        # SIGN-OFF RUN OF THE TOP
+        # A recording run waits for the partition's, so that the two never write runs/signoff.csv
+        # at once.
         [ "${SIGNOFF_RECORD:-0}" = 1 ] && wait_part signoff_lbs_port
         start_part signoff_murcia_lbs signoff run signoff/murcia_lbs.toml "${record[@]}" -j $signoff_jobs \
             --out "$build/signoff/murcia_lbs"
-        if [ $eco = 1 ]; then
-            start_after signoff_murcia_lbs signoff_murcia_lbs_atomic_read signoff run signoff/murcia_lbs_atomic_read.toml \
-                "${record[@]}" -j $signoff_jobs --out "$build/signoff/murcia_lbs_atomic_read"
-            start_after signoff_murcia_lbs_atomic_read hold_account_atomic_read make hold-account-atomic_read
-            start_after checks checks_atomic_read make checks-atomic_read CHECK_JOBS=3
-        else
-            failed="$failed eco"
-        fi
 
-        # HAND-OFF AND SCAN SHIFT
-        # One make with stage prerequisites at a time, on four cores.
-        if [ $eco = 1 ]; then
-            flow handoff-murcia_lbs_atomic_read || failed="$failed handoff-atomic_read"
-        fi
+        # SCAN SHIFT, HAND-OFF AND HOLD BUFFERS
+        # One make with stage prerequisites at a time, on four cores. The hold-buffer account reads
+        # both levels' sign-off runs.
         part scan_shift make scan-shift || failed="$failed scan-shift"
-        if [ $eco = 1 ]; then
-            part scan_shift_atomic_read make scan-shift-atomic_read || failed="$failed scan-shift-atomic_read"
-            part mac_hold_atomic_read make mac-hold-atomic_read || failed="$failed mac-hold-atomic_read"
-        fi
         part handoff_check make handoff-check || failed="$failed handoff-check"
-        if [ $eco = 1 ]; then
-            part handoff_check_atomic_read make handoff-check-atomic_read || failed="$failed handoff-check-atomic_read"
-        fi
-
-        start_after "checks checks_atomic_read" checks_selftest make checks-selftest CHECK_JOBS=1
+        part mac_hold make mac-hold || failed="$failed mac-hold"
+        start_after "signoff_lbs_port signoff_murcia_lbs" hold_account make hold-account
+        start_after checks checks_selftest make checks-selftest CHECK_JOBS=1
     else
         failed="$failed flow"
     fi
