@@ -71,13 +71,11 @@ A stage's `.sum` records its inputs by their paths under the build folder, so
 `make signoff` builds both levels to GDS and the hand-off views
 (`build/handoff`), runs `signoff run` for both levels and the project's own
 checks (`make checks`, `make checks-selftest`, `make xcheck`,
-`make scan-shift`). It then builds the ECO top of release 1.1 with its
-hand-off, signs it off and runs its own checks (see Release 1.1 ECO). The
-four-state checks and the partition's sign-off run beside the top's flow, and
-the sign-off runs of the two tops, one after the other, beside the own checks
-and the scan shifts, each with its log in `build/logs`. The 1.0 part took
-4 hours 55 minutes in run CR3. The ECO adds its build and hand-off, and a
-second sign-off run of the top after the first. After a change that moves
+`make scan-shift` on both levels' final databases, `make handoff-check`,
+`make mac-hold` and `make hold-account`). The four-state check and the
+partition's sign-off run beside the top's flow, and the top's sign-off run
+beside the own checks and the scan shift, each with its log in `build/logs`.
+A run took 4 hours 55 minutes in CR3. After a change that moves
 the sign-off figures, `make signoff SIGNOFF_RECORD=1` records them in
 `runs/signoff.csv`, which is then committed; without it the record check
 compares the runs with that file and fails on a moved figure.
@@ -95,15 +93,21 @@ record a run that moves the main figures with `--record`, committing
 Note that `make -n` runs every recipe line that calls `$(MAKE)`, so the
 sign-off target calls a script instead.
 
-## Release 1.1 ECO
+## ECO atomic_read (outside the build)
 
-The ECO `atomic_read` is built on the routed 1.0 top. `make atomic_read-sources`
+The ECO `atomic_read` (clear-on-read aliases of the counters, register map
+revision 2) is written against release 1.0's routed top and its `lbs_regs`.
+Release 1.0.1 replaced that `lbs_regs`, so the patch no longer applies, and
+neither `make ci` nor `make signoff` runs the ECO. Its files stay in the tree
+(`eco/`, `flow/eco_atomic_read.tcl`, `designs/murcia_lbs_atomic_read.json`,
+`signoff/murcia_lbs_atomic_read.toml`), but the Makefile includes its rules
+only at commit ef09596 and before, where they run as below.
+
+At ef09596, `make atomic_read-sources`
 applies `eco/atomic_read.patch` to a copy of the RTL and the testbench in
 `build/atomic_read`, and `make eco-atomic_read` writes the ECO top to
 `build/murcia_lbs_atomic_read` in the form of `build/murcia_lbs`. The
-partition's databases and views are those of release 1.0. `make ci` lints the
-patched sources and runs the function group of
-`signoff/murcia_lbs_atomic_read.toml` after those of release 1.0.
+partition's databases and views are those of release 1.0.
 
 The own checks of the 1.0 top have targets for the ECO top, which read its
 files and write to folders of their own:
