@@ -63,9 +63,15 @@ First review
        holds ``reg_req``, the block waited for it low, and both sides waited
        forever.
      - serious
-     - After core reset a high ``reg_req`` is served as a new request, and
-       every access can be repeated with the same result.
-     - ``test=regs``
+     - A request that a core reset meets before ``reg_ack`` rises is served
+       after the reset. ``reg_ack`` and ``reg_rdata`` keep their values
+       through the reset while the synchronized ``reg_req`` is high, so an
+       acknowledged access is not served again, and ``reg_ack`` rises only
+       while ``reg_req`` is high. The master need do nothing about a core
+       reset.
+     - ``test=regs`` (a reset in each phase of the handshake, a sweep of
+       resets after the acknowledge, ``reg_ack`` rising only while
+       ``reg_req`` is high)
    * - R7
      - Port 3 held in reset. Its resequencer stopped, credits for port 3 ran
        out, VOQ 3 filled at every source and each ingress stopped behind a cell
@@ -365,11 +371,13 @@ top's input register holds the value before the clear after E3, and
        is cleared into a ``reg_rdata`` that nobody reads, and the next COR
        read returns 0, so the sum rule fails.
      - serious
-     - The sum rule holds between core resets. The handshake rule stands,
-       since a plain read in its place would count twice for a master whose
-       access the reset interrupted, and the interface notes state the loss.
-     - ``test=cor``: the handshake reset sweep at a COR address, with the
-       interrupted case and the loss case checked against the scoreboard
+     - R6's rule: an access whose ``reg_ack`` has risen keeps it through the
+       reset until ``reg_req`` falls and is not served again, so the cut
+       counted after the reset is left for the next COR read. A COR read
+       counts in the interval between core resets in which its ``reg_ack``
+       rises, and the sum rule holds in each.
+     - ``test=regs`` (the sweep of resets after the acknowledge, ``reg_ack``
+       rising only while ``reg_req`` is high)
    * - E2
      - ``make signoff`` ran only the sign-off command on the ECO top. Flat
        timing, skew and insertion across the hierarchy, hold buffers, SLVT

@@ -358,9 +358,9 @@ have no hold check (the SDC's ``set_max_delay -ignore_clock_latency`` with
        core_clk flop
      - 8 cycles of port_clk
      - clears the slot counter, banks, crossbars, register block, assemblers,
-       resequencers, credits and counters, holds ``rx_ready`` and ``reg_ack``
-       low, and leaves the FIFOs, the egress buffer's full slots and the tx
-       side alone
+       resequencers, credits and counters, holds ``rx_ready`` low, keeps a
+       ``reg_ack`` that is high until ``reg_req`` falls, and leaves the FIFOs,
+       the egress buffer's full slots and the tx side alone
    * - ``port_rst_nP``
      - in partition P's port domain and, separately, in its core domain
      - 8 cycles of port_clk
@@ -399,18 +399,17 @@ For the chip this means that the inputs need no timing relation to any clock
 of the block, only the order above, since every input is bounded to one core
 period (941 ps) from the pin inside the block. The master must synchronize
 ``reg_ack`` before it reads ``reg_rdata``, whose paths to the pins are bounded
-in the same way. A core reset abandons an access, and a request still high
-after it is served again.
+in the same way. An access that a core reset meets before its ``reg_ack``
+is served after the reset, and one already acknowledged is not served again,
+so the master need do nothing about a core reset (Murcia-LBS interface,
+Register port).
 
 Release 1.0 has register map revision 1 (ID 32'h4C42_5301). Release 1.1
 (revision 2, ID 32'h4C42_5302) adds the clear-on-read aliases of the counters
 at 0x020 + 4p to 0x022 + 4p, so chip software reads the ID first and uses the
-aliases only on revision 2. A COR read has a side effect: software that
-repeats an access after a core reset must not repeat a COR read, and counts
-gathered in the first cycles after a core reset can be cleared unseen by a
-COR request that the reset met (Murcia-LBS interface, Register port). The
-top's pins are the same in both revisions. Release 1.1's own top, views and
-SDC are not made yet, so every figure in these notes is release 1.0's.
+aliases only on revision 2. The top's pins are the same in both revisions.
+Release 1.1's own top, views and SDC are not made yet, so every figure in these
+notes is release 1.0's.
 
 Scan
 ----

@@ -84,7 +84,9 @@ Event                               Outcome
 core reset                          ``rx_ready`` of every port low. Cells in the VOQs, the banks
                                     and the pools are lost. A cell whose first beat has left the
                                     egress cell buffer is delivered whole. A cell whose beats are
-                                    being loaded into the cell buffer is dropped. ``reg_ack`` low
+                                    being loaded into the cell buffer is dropped. ``reg_ack``
+                                    does not rise, and one already high stays high until
+                                    ``reg_req`` falls
 core reset in the middle of an rx   the beats taken before the reset are dropped with the cell,
 cell                                the beats taken after it (without the first-beat flag) are
                                     dropped up to the next first beat, and cells dropped of that
@@ -120,21 +122,21 @@ the block.
    it sees ``reg_ack`` low.
 
 An access takes at most 16 core cycles from the synchronized request to
-``reg_ack``, plus the synchronizer. During a core reset ``reg_ack`` is low. If
-``reg_req`` is high when the core reset ends, the block serves it as a new
-request with the inputs that it then sees. A read of any address but a COR
-alias has no side effects, and a write of a value already written changes
-nothing, so the master can repeat such an access that a reset interrupted and
-get the same result.
+``reg_ack``, plus the synchronizer. ``reg_ack`` rises only while ``reg_req`` is
+high, and falls at most 4 core cycles after ``reg_req`` falls at the pin.
 
-A COR read clears its counter, so it can't be repeated with the same result.
-A COR request still high at the end of a core reset is served again as a new
-request and clears what the counter has gathered since the reset (the cut of
-a cell that the reset interrupted, for example, which is counted after it). A
-master that took ``reg_ack`` of that access before the reset never reads that
-count, and its next COR read of the counter returns less than was counted.
-The sum rule below therefore holds between core resets and for accesses that
-no core reset meets.
+A core reset leaves ``reg_ack`` and ``reg_rdata`` as they are while the
+synchronized ``reg_req`` is high. An access whose ``reg_ack`` has risen is
+therefore not served again, and its ``reg_ack`` stays high until the master
+lowers ``reg_req``. A request that a core reset meets before its ``reg_ack``
+rises is served after the reset, and its ``reg_ack`` rises at most 15 core
+cycles after ``core_rst_n`` rises at the pin. A register master need do
+nothing about a core reset.
+
+A COR read that a core reset meets before its ``reg_ack`` rises returns what
+the counter has gathered since the reset. The sum rule below holds between any
+two core resets, with each COR read counted in the interval in which its
+``reg_ack`` rises.
 
 Register map
 ~~~~~~~~~~~~
@@ -251,10 +253,9 @@ a release and a grant for one source             both are counted, the sum is un
 counter clear and increment in one cycle         the counter holds the increment
 COR read and increment in one cycle              the read returns the count before the clear,
                                                  the counter holds the increment
-register access and core reset                   the access is abandoned, ``reg_ack`` low, and
-                                                 a request still high after the reset is
-                                                 served again (for a COR address, with the
-                                                 loss given under Register port)
+register access and core reset                   an acknowledged access is not served again,
+                                                 one not yet acknowledged is served after the
+                                                 reset (Register port)
 register access and port reset                   served, counters are not cleared
 port reset and a cell in flight at ingress       the cell is dropped and counted
 port reset and a cell in flight at egress        cells in the FIFO and buffer are lost,

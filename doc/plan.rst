@@ -532,9 +532,11 @@ Reset              Effect
 ================== =========================================================================
 core reset         Clears the slot counter, banks, crossbars, register block, assemblers,
                    resequencers, credit state and counters. Cells in the top and in the
-                   VOQs and pools are lost. ``rx_ready`` is held low. ``reg_ack`` is low.
-                   The FIFOs, the egress cell buffer's full slots and the tx side are left
-                   alone, so a cell that has started towards the MAC leaves whole.
+                   VOQs and pools are lost. ``rx_ready`` is held low. ``reg_ack`` does not
+                   rise, and ``reg_ack`` and ``reg_rdata`` keep their values while the
+                   synchronized ``reg_req`` is high. The FIFOs, the egress cell buffer's
+                   full slots and the tx side are left alone, so a cell that has started
+                   towards the MAC leaves whole.
 port reset P       Clears both FIFOs of port P by the handshake, the egress cell buffer and
                    the rx and tx registers. ``rx_ready`` and ``tx_valid`` are low. The
                    assembler drops a cell cut at ingress. The resequencer discards the
@@ -542,8 +544,10 @@ port reset P       Clears both FIFOs of port P by the handshake, the egress cell
 ================== =========================================================================
 
 After a core reset the port side's beat count is still running, so the
-assembler drops beats up to the next first-beat flag and counts the cell. After
-core reset a ``reg_req`` that is high is served as a new request (finding R6).
+assembler drops beats up to the next first-beat flag and counts the cell. A
+register request that a core reset meets before its ``reg_ack`` rises is
+served after the reset, and an acknowledged one is not served again (finding
+R6).
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -790,13 +794,14 @@ Run                       What it shows
 ``test=hold``             one port held in reset while the others run at full load (R7)
 ``test=reset_all``        all resets together at their minimum length from a random state,
                           and a reset in each cycle of a crossing transfer
-``test=regs``             register accesses, one in the first cycle after each reset, and a
-                          reset in each phase of the handshake (R6, m6)
+``test=regs``             register accesses, one in the first cycle after each reset, a reset
+                          in each phase of the handshake and a sweep of resets after the
+                          acknowledge, with ``reg_ack`` rising only while ``reg_req`` is high
+                          (R6, E1, m6)
 ``test=cor`` (1.1)        COR reads of every counter of every port under traffic, whose sums
                           and a final read equal the scoreboard's counts, with increments met
                           by a clear; a COR write; RC reads that stay non-destructive; the
-                          handshake reset sweep at a COR address with the interrupted and the
-                          lost case (E1); the ID of revision 2
+                          handshake reset sweep at a COR address; the ID of revision 2
 ========================= ==================================================================
 
 The FIFO unit test runs ``lbs_async_fifo`` at depths 6, 8, 10 and 12 at line
