@@ -87,16 +87,21 @@ core reset                          ``rx_ready`` of every port low. Cells in the
                                     being loaded into the cell buffer is dropped. ``reg_ack``
                                     does not rise, and one already high stays high until
                                     ``reg_req`` falls
-core reset in the middle of an rx   the beats taken before the reset are dropped with the cell,
-cell                                the beats taken after it (without the first-beat flag) are
-                                    dropped up to the next first beat, and cells dropped of that
-                                    port counts one
+core reset in the middle of an rx   the cell is delivered whole if its first beat has not left
+cell                                the ingress FIFO when the reset reaches the assembler, and
+                                    is lost with the VOQs if its last beat has. Otherwise its
+                                    later beats are dropped up to the next first beat and it
+                                    counts once in ``DROP_p`` after the reset
 port reset P                        ``rx_ready`` and ``tx_valid`` of port P low. Beats in P's
                                     FIFOs and egress cell buffer are lost. A cell cut at ingress
                                     is dropped and counted. Cells for P that arrive at P's
                                     resequencer during the reset are discarded and counted.
                                     Cells from P already in the VOQs are still delivered. The
                                     other ports carry on at their full rate
+all resets together                 every cell and beat in the block is lost, a cell half taken
+                                    at rx included, and no drop is counted, so every counter
+                                    reads 0 after the reset. The next beat taken at rx starts a
+                                    cell
 first cycle after a reset           every pin behaves as after a long idle time. A beat offered
                                     with ``rx_valid`` in the first cycle where ``rx_ready`` is
                                     high is taken
@@ -151,7 +156,8 @@ Address                     Name       Access Content
 =========================== ========== ====== ========================================================
 0x000                       ID         RO     32'h4C42_5302 (32'h4C42_5301 in release 1.0)
 0x001                       SCRATCH    RW     any value, 0 after core reset
-0x002                       SLOT       RO     ``{28'b0, slot[1:0], beat[1:0]}`` at the access
+0x002                       SLOT       RO     ``{28'b0, slot[1:0], beat[1:0]}`` of ``cnt``, two
+                                              cycles before ``reg_ack`` rises
 0x010 + 4p                  IN_p       RC     cells of port p written whole into a VOQ
 0x011 + 4p                  OUT_p      RC     cells of port p released to its egress buffer
 0x012 + 4p                  DROP_p     RC     cells of port p cut at ingress or discarded at egress
@@ -161,6 +167,11 @@ Address                     Name       Access Content
 0x022 + 4p                  DROP_COR_p COR    the value of DROP_p, which the read clears
 0x023 + 4p                             RO     0, writes ignored
 =========================== ========== ====== ========================================================
+
+``cnt`` is the top's slot counter. It is 0 in the cycle that starts at the
+fourth rising edge of core_clk after ``core_rst_n`` rises at the pin (the fifth
+if the release falls within the synchronizer's setup time of an edge), and
+counts up by one every cycle.
 
 RC registers are 32-bit counters that read their value and clear on a write
 (the data written is ignored). They wrap at 2^32 and are 0 after core reset.
@@ -237,6 +248,29 @@ In short, beat 0 leaves on ``fab_tx`` in a cycle where ``fab_beat`` is 0, beat 0
 arrives on ``fab_rx`` in a cycle where ``fab_beat`` is 3, and ``fab_room`` is
 read in the cycle where ``fab_beat`` is 1.
 
+Cycles in the table are core cycles at the partition's pins, and cycle n is
+the cycle in which the input is at its pin.
+
+========================================= ===============================================================
+From                                      To
+========================================= ===============================================================
+beat 3 of a cell taken at rx              the cell counts in its VOQ and in ``IN_p`` within 6 cycles of
+                                          the port_clk edge that takes the beat, when no earlier beat
+                                          waits in the ingress FIFO
+a pulse on ``crd_in[d]`` in cycle n       the credit is first used by the decision whose ``fab_room``
+                                          is read in the first cycle after n with ``fab_beat`` 1,
+                                          which is cycle n + 1 to n + 4
+``want_in[s]`` high in cycle n            a loan to s on ``crd_out`` in cycle n + 2, when the credit
+                                          manager may lend to s (Murcia-LBS design plan, Resequencer)
+a change of VOQ d's cells or credits      ``want_out[d]`` one cycle later, which is cycle n + 3 for a
+                                          pulse on ``crd_in[d]`` in cycle n
+========================================= ===============================================================
+
+While ``core_rst_n`` is low at the partition's pin, and in the first cycle after
+it rises, the partition ignores ``fab_rx_valid``, ``crd_in``, ``want_in`` and
+``rb_valid``, together with the beats, headers and addresses that they
+qualify. ``fab_beat`` and ``fab_room`` are sampled in every cycle.
+
 Requests that meet
 ------------------
 
@@ -260,7 +294,8 @@ register access and port reset                   served, counters are not cleare
 port reset and a cell in flight at ingress       the cell is dropped and counted
 port reset and a cell in flight at egress        cells in the FIFO and buffer are lost,
                                                  cells arriving at the pool are discarded
-core reset and a cell in flight at ingress       dropped and counted after the reset
+core reset and a cell in flight at ingress       as for a core reset in the middle of an rx
+                                                 cell (Resets at the pins)
 core reset and a cell in flight at egress        a cell in the buffer that is complete is
                                                  delivered whole, a loading one is dropped
 ================================================ ============================================

@@ -544,10 +544,10 @@ port reset P       Clears both FIFOs of port P by the handshake, the egress cell
 ================== =========================================================================
 
 After a core reset the port side's beat count is still running, so the
-assembler drops beats up to the next first-beat flag and counts the cell. A
-register request that a core reset meets before its ``reg_ack`` rises is
-served after the reset, and an acknowledged one is not served again (finding
-R6).
+assembler drops the later beats of a cell whose first beat it took before the
+reset up to the next first-beat flag and counts the cell once. A register
+request that a core reset meets before its ``reg_ack`` rises is served after
+the reset, and an acknowledged one is not served again (finding R6).
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
