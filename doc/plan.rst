@@ -618,16 +618,24 @@ The partitions draw about four fifths of the top's power, so the path from the
 feed points down to their M6 pins sets the top's drop. The grid is built for
 it:
 
-============ ======================================= ==============================
-Layer        Straps                                  Reason
-============ ======================================= ==============================
-M9           1.92 um, a pair every 50 um             the kit's widest M9 is 2 um
-M8           1.92 um, a pair every 6.24 um           spreads each feed point over
-                                                     the partitions below it
-M7           one free track each, a pair every       shortens the thin M7 run from
-             1.344 um, to the die's edge             M8 to each M6 pin
-M5, M6       as the partition's, in the strip        feed the strip's rows
-============ ======================================= ==============================
+============================== ============================================ ==================================
+Layer                          Straps                                       Reason
+============================== ============================================ ==================================
+M9                             1.92 um, a pair every 50 um                  the kit's widest M9 is 2 um
+M8                             1.44 um, VSS and VDD 1.0 um apart, a pair    a pair straddles each feed row, so
+                               every 4.943 um (a ninth of the feed rows'    every feed point has M8 of both
+                               spacing)                                     nets under it
+M7 over partitions and macros  one free track (0.032 um) each, a pair in    shortens the current's run along
+                               every group of free tracks (0.192 um), in    the partitions' M6 pins and
+                               grids of the top's own over each partition   carries each bank macro's 7.4 mW
+                               and bank macro
+M7 elsewhere                   one free track each, a pair every 1.344 um,  joins M8 to the strip's M6
+                               to the die's edge
+M5, M6 over the bank macros    M5 0.216 um every 1.08 um, M6 0.288 um       carry each bank macro's 7.4 mW
+                               every 2.7 um
+M5, M6 elsewhere               M5 0.12 um every 5.4 um, M6 0.288 um every   feed the strip's rows
+                               10.8 um
+============================== ============================================ ==================================
 
 With 1.6 um straps on M9 and M8, M8 at 21.6 um and M7 at 5.4 um, the drop was
 4.4% at TT on the vectorless power. Each of the three layers took part of it,
