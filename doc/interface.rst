@@ -85,7 +85,8 @@ core reset                          ``rx_ready`` of every port low. Cells in the
                                     and the pools are lost. A cell whose first beat has left the
                                     egress cell buffer is delivered whole. A cell whose beats are
                                     being loaded into the cell buffer is dropped. ``reg_ack``
-                                    does not rise, and one already high stays high until
+                                    does not rise later than 5 core cycles after
+                                    ``core_rst_n`` falls, and one already high stays high until
                                     ``reg_req`` falls
 core reset in the middle of an rx   the cell is delivered whole if its first beat has not left
 cell                                the ingress FIFO when the reset reaches the assembler, and
