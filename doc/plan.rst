@@ -532,9 +532,11 @@ Reset              Effect
 ================== =========================================================================
 core reset         Clears the slot counter, banks, crossbars, register block, assemblers,
                    resequencers, credit state and counters. Cells in the top and in the
-                   VOQs and pools are lost. ``rx_ready`` is held low. ``reg_ack`` is low.
-                   The FIFOs, the egress cell buffer's full slots and the tx side are left
-                   alone, so a cell that has started towards the MAC leaves whole.
+                   VOQs and pools are lost. ``rx_ready`` is held low. ``reg_ack`` does not
+                   rise, and ``reg_ack`` and ``reg_rdata`` keep their values while the
+                   synchronized ``reg_req`` is high. The FIFOs, the egress cell buffer's
+                   full slots and the tx side are left alone, so a cell that has started
+                   towards the MAC leaves whole.
 port reset P       Clears both FIFOs of port P by the handshake, the egress cell buffer and
                    the rx and tx registers. ``rx_ready`` and ``tx_valid`` are low. The
                    assembler drops a cell cut at ingress. The resequencer discards the
@@ -542,8 +544,10 @@ port reset P       Clears both FIFOs of port P by the handshake, the egress cell
 ================== =========================================================================
 
 After a core reset the port side's beat count is still running, so the
-assembler drops beats up to the next first-beat flag and counts the cell. After
-core reset a ``reg_req`` that is high is served as a new request (finding R6).
+assembler drops the later beats of a cell whose first beat it took before the
+reset up to the next first-beat flag and counts the cell once. A register
+request that a core reset meets before its ``reg_ack`` rises is served after
+the reset, and an acknowledged one is not served again (finding R6).
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -614,16 +618,24 @@ The partitions draw about four fifths of the top's power, so the path from the
 feed points down to their M6 pins sets the top's drop. The grid is built for
 it:
 
-============ ======================================= ==============================
-Layer        Straps                                  Reason
-============ ======================================= ==============================
-M9           1.92 um, a pair every 50 um             the kit's widest M9 is 2 um
-M8           1.92 um, a pair every 6.24 um           spreads each feed point over
-                                                     the partitions below it
-M7           one free track each, a pair every       shortens the thin M7 run from
-             1.344 um, to the die's edge             M8 to each M6 pin
-M5, M6       as the partition's, in the strip        feed the strip's rows
-============ ======================================= ==============================
+============================== ============================================ ==================================
+Layer                          Straps                                       Reason
+============================== ============================================ ==================================
+M9                             1.92 um, a pair every 50 um                  the kit's widest M9 is 2 um
+M8                             1.44 um, VSS and VDD 1.0 um apart, a pair    a pair straddles each feed row, so
+                               every 4.943 um (a ninth of the feed rows'    every feed point has M8 of both
+                               spacing)                                     nets under it
+M7 over partitions and macros  one free track (0.032 um) each, a pair in    shortens the current's run along
+                               every group of free tracks (0.192 um), in    the partitions' M6 pins and
+                               grids of the top's own over each partition   carries each bank macro's 7.4 mW
+                               and bank macro
+M7 elsewhere                   one free track each, a pair every 1.344 um,  joins M8 to the strip's M6
+                               to the die's edge
+M5, M6 over the bank macros    M5 0.216 um every 1.08 um, M6 0.288 um       carry each bank macro's 7.4 mW
+                               every 2.7 um
+M5, M6 elsewhere               M5 0.12 um every 5.4 um, M6 0.288 um every   feed the strip's rows
+                               10.8 um
+============================== ============================================ ==================================
 
 With 1.6 um straps on M9 and M8, M8 at 21.6 um and M7 at 5.4 um, the drop was
 4.4% at TT on the vectorless power. Each of the three layers took part of it,
@@ -790,13 +802,14 @@ Run                       What it shows
 ``test=hold``             one port held in reset while the others run at full load (R7)
 ``test=reset_all``        all resets together at their minimum length from a random state,
                           and a reset in each cycle of a crossing transfer
-``test=regs``             register accesses, one in the first cycle after each reset, and a
-                          reset in each phase of the handshake (R6, m6)
+``test=regs``             register accesses, one in the first cycle after each reset, a reset
+                          in each phase of the handshake and a sweep of resets after the
+                          acknowledge, with ``reg_ack`` rising only while ``reg_req`` is high
+                          (R6, E1, m6)
 ``test=cor`` (1.1)        COR reads of every counter of every port under traffic, whose sums
                           and a final read equal the scoreboard's counts, with increments met
                           by a clear; a COR write; RC reads that stay non-destructive; the
-                          handshake reset sweep at a COR address with the interrupted and the
-                          lost case (E1); the ID of revision 2
+                          handshake reset sweep at a COR address; the ID of revision 2
 ========================= ==================================================================
 
 The FIFO unit test runs ``lbs_async_fifo`` at depths 6, 8, 10 and 12 at line
