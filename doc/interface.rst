@@ -103,9 +103,10 @@ all resets together                 every cell and beat in the block is lost, a 
                                     at rx included, and no drop is counted, so every counter
                                     reads 0 after the reset. The next beat taken at rx starts a
                                     cell
-first cycle after a reset           every pin behaves as after a long idle time. A beat offered
-                                    with ``rx_valid`` in the first cycle where ``rx_ready`` is
-                                    high is taken
+first cycle after a reset           every pin behaves as after a long idle time, but for a
+                                    ``reg_ack`` kept high through a core reset, which falls after
+                                    ``reg_req``. A beat offered with ``rx_valid`` in the first
+                                    cycle where ``rx_ready`` is high is taken
 =================================== ============================================================
 
 Counters of cells dropped do not count beats lost in a FIFO or cell buffer at
@@ -149,13 +150,13 @@ Register map
 
 Addresses are word addresses. Every address not listed reads 0 and ignores
 writes. Release 1.1 (register map revision 2) adds the COR aliases of the
-counters and the ID value 32'h4C42_5302; release 1.0 (revision 1) has neither
-and reads 0 at 0x020 to 0x02F.
+counters and the ID value 32'h4C42_5302; releases 1.0 and 1.0.1 (revision 1)
+have neither and read 0 at 0x020 to 0x02F.
 
 =========================== ========== ====== ========================================================
 Address                     Name       Access Content
 =========================== ========== ====== ========================================================
-0x000                       ID         RO     32'h4C42_5302 (32'h4C42_5301 in release 1.0)
+0x000                       ID         RO     32'h4C42_5302 (32'h4C42_5301 in releases 1.0 and 1.0.1)
 0x001                       SCRATCH    RW     any value, 0 after core reset
 0x002                       SLOT       RO     ``{28'b0, slot[1:0], beat[1:0]}`` of ``cnt``, two
                                               cycles before ``reg_ack`` rises
