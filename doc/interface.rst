@@ -58,8 +58,9 @@ cycles without a transfer.
 - Every cell taken at ingress is delivered once at the egress of its
   destination, unless a reset drops it as the table below says. Cells of one
   flow (source, destination) leave in the order in which they arrived. Cells
-  of different sources at one output are released round-robin among sources
-  whose next cell is present, and that order is free.
+  of different sources at one output are released round-robin, and a source
+  whose next cell is present waits for at most one release of each other
+  source.
 - The egress ``src`` field is the number of the port where the cell arrived.
   ``tag`` and the data are unchanged.
 - Traffic is admissible when no output is offered more than one cell every
@@ -242,7 +243,8 @@ Requests that meet
 Meeting                                          Outcome
 ================================================ ============================================
 two sources' cells for one output in one bank    both are queued, in slot order
-two ready sources at one resequencer             round-robin, order between them is free
+two ready sources at one resequencer             round-robin, each waits for at most one
+                                                 release of the other
 cut-through cell and a queued cell for one       the queued cell leaves first
 output
 a grant from each of four destinations to one    all four are counted in that cycle
