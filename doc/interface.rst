@@ -50,11 +50,14 @@ its own count of beats, so there is no start-of-cell pin. A source may pause
 between beats of a cell and between cells. Data and sideband are don't-care on
 cycles without a transfer.
 
-- ``rx_ready`` may fall and rise in any cycle. It is low while port p's reset
-  is active, during a core reset, and when the ingress FIFO has fewer than
-  three free entries.
+- ``rx_ready`` may fall and rise in any cycle. It is low when the ingress FIFO
+  has fewer than three free entries. It is low within 4 port cycles of
+  ``port_rst_nP`` falling and within 8 of ``core_rst_n`` falling, stays low
+  while the reset is active, and is high again within 4 port cycles of the
+  port reset's release and within 11 of the core reset's.
 - ``tx_valid`` stays high until the beat is taken, with data and sideband
-  unchanged. It is low while port p's reset is active.
+  unchanged. It is low within 4 port cycles of ``port_rst_nP`` falling and
+  stays low while that reset is active. A core reset does not lower it.
 - Every cell taken at ingress is delivered once at the egress of its
   destination, unless a reset drops it as the table below says. Cells of one
   flow (source, destination) leave in the order in which they arrived. Cells
