@@ -66,11 +66,17 @@ cycles without a transfer.
   source.
 - The egress ``src`` field is the number of the port where the cell arrived.
   ``tag`` and the data are unchanged.
-- Traffic is admissible when no output is offered more than one cell every
-  4.25 core cycles (about 128 Gb/s) over any long window. At admissible load
-  every output delivers at least 126.7 Gb/s over a steady window when it is
-  offered 128 Gb/s. At higher load the excess waits at the sources, ``rx_ready``
-  falls, and no cell is lost.
+- Traffic is admissible when no output is offered more than n + 16 beats in
+  any n consecutive cycles of its port clock, which is its line rate of
+  128 Gb/s with bursts of up to four cells above it. At admissible load every
+  output delivers at least 126.7 Gb/s over a steady window when it is offered
+  128 Gb/s. Longer bursts and random traffic lose no cell but get less. With
+  every source at line rate, the lowest output delivered 124.6 to 126.2 Gb/s
+  when each source sent rounds of one block of 8 cells to each output, in a
+  random order of its own, 104 to 111 Gb/s with blocks of 16, 117 to
+  125 Gb/s with a random destination for each cell and 103 to 118 Gb/s with
+  runs of 1 to 4 cells to one destination. At higher load the excess waits at
+  the sources, ``rx_ready`` falls, and no cell is lost.
 - An output whose ``tx_ready`` is held low stops its flows, and once its VOQs
   at the sources are full, ``rx_ready`` of those sources falls for all of their
   traffic until it drains.
