@@ -77,6 +77,9 @@ cycles without a transfer.
   125 Gb/s with a random destination for each cell and 103 to 118 Gb/s with
   runs of 1 to 4 cells to one destination. At higher load the excess waits at
   the sources, ``rx_ready`` falls, and no cell is lost.
+- When a cell's beats are offered back to back and ``tx_ready`` stays high, a
+  lone cell takes at most 50 ns from its first beat at rx to its last beat at
+  tx, and a cell at admissible load at most 300 ns.
 - An output whose ``tx_ready`` is held low stops its flows, and once its VOQs
   at the sources are full, ``rx_ready`` of those sources falls for all of their
   traffic until it drains.
