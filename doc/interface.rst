@@ -69,8 +69,8 @@ cycles without a transfer.
 - Traffic is admissible when no output is offered more than n + 16 beats in
   any n consecutive cycles of its port clock, which is its line rate of
   128 Gb/s with bursts of up to four cells above it. At admissible load every
-  output delivers at least 126.7 Gb/s over a steady window when it is offered
-  128 Gb/s. Longer bursts and random traffic lose no cell but get less. With
+  output that is offered 128 Gb/s delivers at least 126.7 Gb/s, averaged over
+  8 us. Longer bursts and random traffic lose no cell but get less. With
   every source at line rate, the lowest output delivered 124.6 to 126.2 Gb/s
   when each source sent rounds of one block of 8 cells to each output, in a
   random order of its own, 104 to 111 Gb/s with blocks of 16, 117 to
