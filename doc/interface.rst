@@ -50,23 +50,36 @@ its own count of beats, so there is no start-of-cell pin. A source may pause
 between beats of a cell and between cells. Data and sideband are don't-care on
 cycles without a transfer.
 
-- ``rx_ready`` may fall and rise in any cycle. It is low while port p's reset
-  is active, during a core reset, and when the ingress FIFO has fewer than
-  three free entries.
+- ``rx_ready`` may fall and rise in any cycle. It is low when the ingress FIFO
+  has fewer than three free entries. It is low within 4 port cycles of
+  ``port_rst_nP`` falling and within 8 of ``core_rst_n`` falling, stays low
+  while the reset is active, and is high again within 4 port cycles of the
+  port reset's release and within 11 of the core reset's.
 - ``tx_valid`` stays high until the beat is taken, with data and sideband
-  unchanged. It is low while port p's reset is active.
+  unchanged. It is low within 4 port cycles of ``port_rst_nP`` falling and
+  stays low while that reset is active. A core reset does not lower it.
 - Every cell taken at ingress is delivered once at the egress of its
   destination, unless a reset drops it as the table below says. Cells of one
   flow (source, destination) leave in the order in which they arrived. Cells
-  of different sources at one output are released round-robin among sources
-  whose next cell is present, and that order is free.
+  of different sources at one output are released round-robin, and a source
+  whose next cell is present waits for at most one release of each other
+  source.
 - The egress ``src`` field is the number of the port where the cell arrived.
   ``tag`` and the data are unchanged.
-- Traffic is admissible when no output is offered more than one cell every
-  4.25 core cycles (about 128 Gb/s) over any long window. At admissible load
-  every output delivers at least 126.7 Gb/s over a steady window when it is
-  offered 128 Gb/s. At higher load the excess waits at the sources, ``rx_ready``
-  falls, and no cell is lost.
+- Traffic is admissible when no output is offered more than n + 16 beats in
+  any n consecutive cycles of its port clock, which is its line rate of
+  128 Gb/s with bursts of up to four cells above it. At admissible load every
+  output that is offered 128 Gb/s delivers at least 126.7 Gb/s, averaged over
+  8 us. Longer bursts and random traffic lose no cell but get less. With
+  every source at line rate, the lowest output delivered 124.6 to 126.2 Gb/s
+  when each source sent rounds of one block of 8 cells to each output, in a
+  random order of its own, 104 to 111 Gb/s with blocks of 16, 117 to
+  125 Gb/s with a random destination for each cell and 103 to 118 Gb/s with
+  runs of 1 to 4 cells to one destination. At higher load the excess waits at
+  the sources, ``rx_ready`` falls, and no cell is lost.
+- When a cell's beats are offered back to back and ``tx_ready`` stays high, a
+  lone cell takes at most 50 ns from its first beat at rx to its last beat at
+  tx, and a cell at admissible load at most 300 ns.
 - An output whose ``tx_ready`` is held low stops its flows, and once its VOQs
   at the sources are full, ``rx_ready`` of those sources falls for all of their
   traffic until it drains.
@@ -280,7 +293,8 @@ Requests that meet
 Meeting                                          Outcome
 ================================================ ============================================
 two sources' cells for one output in one bank    both are queued, in slot order
-two ready sources at one resequencer             round-robin, order between them is free
+two ready sources at one resequencer             round-robin, each waits for at most one
+                                                 release of the other
 cut-through cell and a queued cell for one       the queued cell leaves first
 output
 a grant from each of four destinations to one    all four are counted in that cycle
