@@ -80,7 +80,6 @@ class Access:
     value: int                  # data read or written
     time: int
     epoch: int
-    again: bool = False         # served again after a core reset, data unseen
 
 
 class Reference:
@@ -89,7 +88,10 @@ class Reference:
 
     Calls are made in simulation order. Every cell that the port accepted
     whole is offered, every cell seen leaving a tx port is delivered, and
-    every register access is logged when the master takes reg_ack.
+    every register access is logged when the master takes reg_ack. An
+    access whose reg_ack the master took before a core reset is not served
+    again after it. One that a core reset meets before its reg_ack is served
+    after the reset and logged then.
     """
 
     def __init__(self, ports=PORTS, fifo_depth=FIFO_DEPTH, revision=REVISION):
@@ -475,23 +477,6 @@ class Reference:
         elif kind in ("rc", "cor"):
             self.since_clear[(port, name)] = 0
 
-    def reg_served_again(self):
-        """Log the access before the last core reset served once more after
-        it, its request having stayed high through the reset. The master
-        took reg_ack before the reset, so no one sees the data, and a
-        counter that the access clears loses what it gathered since the
-        reset. An access that the reset caught before reg_ack is logged by
-        reg_read or reg_write when the master takes reg_ack after it."""
-        if not self.accesses or self.accesses[-1].epoch != self.epoch - 1:
-            raise ValueError("only the first access after a core reset can be served again")
-        last = self.accesses[-1]
-        kind, port, name = self.decode(last.addr)
-        if last.write:
-            self._write(kind, port, name, last.value)
-        elif kind == "cor":
-            self.since_clear[(port, name)] = 0
-        self.accesses.append(Access(last.write, last.addr, last.value, self._tick(), self.epoch, again=True))
-
     # SUM RULE
     # Between core resets the COR reads of a counter, the unseen clears and
     # a final read add up to the cells counted. An increment in the clearing
@@ -519,15 +504,13 @@ class Reference:
         return totals, certain
 
     def _effect(self, access, port, name):
-        # "read" for an RC read, "clear" for a COR read that the master saw,
-        # "lost" for a clear that it did not see
+        # "read" for an RC read, "clear" for a COR read, "lost" for a write,
+        # whose clear nobody sees
         kind, p, n = self.decode(access.addr)
         if kind not in ("rc", "cor") or (p, n) != (port, name):
             return None
-        if access.write or (access.again and kind == "cor"):
+        if access.write:
             return "lost"
-        if access.again:
-            return None
         return "clear" if kind == "cor" else "read"
 
     def _trace(self, port, name, epoch, bounds):
@@ -578,7 +561,7 @@ class Reference:
         can see its count. With final set, a counter cleared in the current
         epoch must have been read last once the counts settled, and its COR
         reads plus that read must equal its count exactly, less at most what
-        the writes and the accesses served again cleared unseen."""
+        the writes cleared unseen."""
         if final:
             for p in range(self.ports):
                 if self.held(p) or self.in_reset(p):
@@ -608,11 +591,11 @@ def replay(steps, ports=PORTS, fifo_depth=FIFO_DEPTH, revision=REVISION):
     """Run a list of steps such as ("offer", src, dest, tag, data),
     ("deliver", port, tag, src, data), ("hold", port, on),
     ("reset", port, on), ("core_reset",), ("partial", src),
-    ("read", addr, value), ("write", addr, data), ("served_again",)."""
+    ("read", addr, value) and ("write", addr, data)."""
     ref = Reference(ports, fifo_depth, revision)
     calls = {"offer": ref.offer, "deliver": ref.deliver, "hold": ref.hold,
              "reset": ref.port_reset, "core_reset": ref.core_reset, "partial": ref.partial,
-             "read": ref.reg_read, "write": ref.reg_write, "served_again": ref.reg_served_again}
+             "read": ref.reg_read, "write": ref.reg_write}
     for step in steps:
         calls[step[0]](*step[1:])
     return ref

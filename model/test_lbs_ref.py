@@ -423,19 +423,16 @@ class ClearOnRead(unittest.TestCase):
             ref.check_counters({p: finals[3 * p:3 * p + 3] for p in range(4)})
 
 
-class CoreResetLoss(unittest.TestCase):
+class CoreResetHandshake(unittest.TestCase):
 
     @staticmethod
-    def log(again=True, cut_first=True, value=0, last=0, revision=2):
-        # A COR read of DROP_2 taken by the master, then a core reset with
-        # its request still high and a malformed cell cut after the reset.
+    def log(value, last=0, revision=2):
+        # A COR read of DROP_2 whose reg_ack the master took, then a core
+        # reset with its request still high and a malformed cell cut after it.
         steps = [("offer", 2, 0, 1, "a"), ("deliver", 0, 1, 2, "a"),
                  ("partial", 2, True), ("read", cor(2, DROP), 1 if revision == 2 else 0),
-                 ("core_reset",)]
-        late = [("partial", 2, True)]
-        if again:
-            late.insert(len(late) if cut_first else 0, ("served_again",))
-        return replay(steps + late + [("read", cor(2, DROP), value), ("read", rc(2, DROP), last)],
+                 ("core_reset",), ("partial", 2, True)]
+        return replay(steps + [("read", cor(2, DROP), value), ("read", rc(2, DROP), last)],
                       revision=revision)
 
     def test_interrupted_read_is_served_after_the_reset(self):
@@ -445,56 +442,37 @@ class CoreResetLoss(unittest.TestCase):
         ref.check()
         ref.check_registers()
 
-    def test_loss_after_served_again(self):
-        self.log().check_registers()
+    def test_acknowledged_cor_read_clears_nothing_after_the_reset(self):
         self.log(value=1).check_registers()
-        with self.assertRaises(CheckError):
-            self.log(value=2).check_registers()
+        for value in (0, 2):
+            with self.assertRaises(CheckError):
+                self.log(value=value).check_registers()
 
-    def test_loss_needs_the_served_again_access(self):
-        with self.assertRaises(CheckError):
-            self.log(again=False).check_registers()
-        self.log(again=False, value=1).check_registers()
-
-    def test_loss_limited_to_counts_before_it(self):
-        with self.assertRaises(CheckError):
-            self.log(cut_first=False).check_registers()
-
-    def test_served_again_without_alias(self):
-        with self.assertRaises(CheckError):
-            self.log(revision=1, value=1)
-        ref = self.log(revision=1, last=1)
+    def test_acknowledged_read_without_alias(self):
+        ref = self.log(value=0, last=1, revision=1)
         ref.check_registers()
         ref.check_counters({2: (0, 0, 1)})
         with self.assertRaises(CheckError):
-            self.log(revision=1).check_counters({2: (0, 0, 0)})
+            self.log(value=0, revision=1).check_counters({2: (0, 0, 0)})
 
-    def test_rc_read_served_again_clears_nothing(self):
-        steps = [("partial", 2, True), ("read", rc(2, DROP), 1), ("core_reset",),
-                 ("partial", 2, True), ("served_again",)]
-        replay(steps + [("read", rc(2, DROP), 1)]).check_registers()
-        with self.assertRaises(CheckError):
-            replay(steps + [("read", cor(2, DROP), 0), ("read", rc(2, DROP), 0)]).check_registers()
+    def test_acknowledged_write_then_another(self):
+        # The master took reg_ack of write A, a core reset came, and it wrote
+        # B once reg_ack fell. Both reads return B.
+        steps = [("write", 0x001, 0x1234_5678), ("core_reset",), ("write", 0x001, 0xEDCB_A987)]
+        replay(steps + [("read", 0x001, 0xEDCB_A987), ("read", 0x001, 0xEDCB_A987)])
+        for wrong in (0x1234_5678, 0):
+            with self.assertRaises(CheckError):
+                replay(steps + [("read", 0x001, wrong)])
 
-    def test_scratch_write_served_again(self):
+    def test_acknowledged_write_cleared_by_the_reset(self):
         steps = [("write", 0x001, 0x0BAD_F00D), ("core_reset",)]
-        replay(steps + [("served_again",), ("read", 0x001, 0x0BAD_F00D)])
+        replay(steps + [("read", 0x001, 0)])
         with self.assertRaises(CheckError):
             replay(steps + [("read", 0x001, 0x0BAD_F00D)])
 
-    def test_served_again_only_first_after_core_reset(self):
-        with self.assertRaises(ValueError):
-            replay([("core_reset",), ("served_again",)])
-        with self.assertRaises(ValueError):
-            replay([("read", 0x000, 0x4C42_5302), ("served_again",)])
-        with self.assertRaises(ValueError):
-            replay([("read", 0x000, 0x4C42_5302), ("core_reset",), ("read", 0x001, 0),
-                    ("served_again",)])
-        with self.assertRaises(ValueError):
-            replay([("read", 0x000, 0x4C42_5302), ("core_reset",), ("core_reset",),
-                    ("served_again",)])
-        replay([("read", 0x000, 0x4C42_5302), ("core_reset",), ("served_again",), ("core_reset",),
-                ("served_again",)])
+    def test_no_call_serves_an_access_again(self):
+        with self.assertRaises(KeyError):
+            replay([("write", 0x001, 1), ("core_reset",), ("served_again",)])
 
 
 if __name__ == "__main__":
