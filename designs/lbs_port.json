@@ -69,7 +69,7 @@
       "+test=resets,discard",
       "+test=hold,hold_long",
       "+test=reset_all,lend_turn",
-      "+test=regs,testclock"
+      "+test=regs,reg_reset,testclock"
     ]
   },
   "spec": "doc/plan.rst",

@@ -847,12 +847,17 @@ module murcia_lbs_tb;
     if (judge) begin
       if (ack_seen && reg_ack && reg_rdata !== rdata_seen)
         error($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata_seen, reg_rdata));
-      if (!core_rst_n && $realtime - core_ta > RESET_ACK_NS && reg_ack)
-        error("reg_ack high during a core reset");
+      if (!core_rst_n && $realtime - core_ta > RESET_ACK_NS && reg_ack && !ack_seen)
+        error("reg_ack rose during a core reset");
     end
     ack_seen = reg_ack;
     rdata_seen = reg_rdata;
   endtask
+
+  // An acknowledge with no request up is taken by the master's next access as its own.
+  always @(posedge reg_ack)
+    if (judge && reg_req !== 1'b1)
+      error($sformatf("reg_ack rose while reg_req was low (fell %0.1f ns before)", $realtime - req_fall_t));
 
   always @(negedge core_clk)
     register_rules();
@@ -1120,6 +1125,33 @@ module murcia_lbs_tb;
     reg_read(addr, value);
     if (value !== expected)
       error($sformatf("%s: register %03h reads %h, expected %h", what, addr, value, expected));
+  endtask
+
+  // The master sees reg_ack of a SCRATCH access, a core reset of minimum length follows, and
+  // reg_req is lowered release_ns after the reset ends. rdata is taken just before that.
+  task automatic scratch_across_reset(input logic we, input logic [31:0] wdata, input real release_ns,
+                                      output logic [31:0] rdata, output bit ack_kept);
+    master_phase = 0;
+    reg_we = we;
+    reg_addr = ADDR_SCRATCH;
+    reg_wdata = wdata;
+    #0.37;
+    reg_req = 1'b1;
+    req_rise_t = $realtime;
+    master_phase = 1;
+    wait_ack(1'b1);
+    master_phase = 2;
+    #0.5;
+    core_reset(min_reset_ns());
+    #(release_ns);
+    rdata = reg_rdata;
+    ack_kept = reg_ack === 1'b1;
+    reg_req = 1'b0;
+    req_fall_t = $realtime;
+    master_phase = 3;
+    wait_ack(1'b0);
+    master_phase = 4;
+    #0.53;
   endtask
 
   function automatic logic [11:0] counter_addr(input int p, input int which);
@@ -1465,6 +1497,78 @@ module murcia_lbs_tb;
     end
     drain(2000.0);
     final_check();
+  endtask
+
+  // The master holds reg_req through a core reset that follows its reg_ack and lowers it 0 to
+  // 20 ns after the release. That access must not be served again.
+  task automatic run_reg_reset();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    int ack_dropped;
+    int writes_lost;
+    int writes_kept;
+    int data_lost;
+    start(16.0, 1'b0);
+    ack_dropped = 0;
+    writes_lost = 0;
+    writes_kept = 0;
+    data_lost = 0;
+
+    // write, core reset, second write and two reads at each delay
+    for (int k = 0; k < 40; k++) begin
+      real release_ns;
+      bit  ack_kept;
+      bit  lost;
+      bit  kept;
+      logic [31:0] first;
+      logic [31:0] second;
+      release_ns = 0.13 + 0.5 * k;
+      first = 32'(draw(4));
+      second = ~first;
+      scratch_across_reset(1'b1, first, release_ns, value, ack_kept);
+      if (!ack_kept)
+        ack_dropped++;
+      reg_write(ADDR_SCRATCH, second);
+      lost = 1'b0;
+      kept = 1'b0;
+      for (int r = 0; r < 2; r++) begin
+        reg_read(ADDR_SCRATCH, value);
+        if (value !== second) begin
+          $display("INFO reg_req lowered %0.2f ns after the reset: read %0d of SCRATCH gives %h, written %h after %h",
+                   release_ns, r + 1, value, second, first);
+          lost = 1'b1;
+          kept |= value === first;
+        end
+      end
+      writes_lost += int'(lost);
+      writes_kept += int'(kept);
+
+      // read acknowledged before the reset
+      if (k % 4 == 1) begin
+        pattern = 32'(draw(4));
+        reg_write(ADDR_SCRATCH, pattern);
+        scratch_across_reset(1'b0, 32'h0, release_ns, value, ack_kept);
+        if (!ack_kept)
+          ack_dropped++;
+        if (value !== pattern) begin
+          $display("INFO reg_req lowered %0.2f ns after the reset: reg_rdata %h, SCRATCH %h when read",
+                   release_ns, value, pattern);
+          data_lost++;
+        end
+        reg_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after a core reset that met an acknowledged read");
+      end
+    end
+    $display("INFO core reset after reg_ack, 40 release delays and 10 reads: reg_ack dropped %0d, writes lost %0d (first write kept %0d), read data lost %0d",
+             ack_dropped, writes_lost, writes_kept, data_lost);
+    if (ack_dropped != 0)
+      error($sformatf("reg_ack of an access acknowledged before a core reset was low before reg_req fell in %0d of 50 accesses",
+                      ack_dropped));
+    if (writes_lost != 0)
+      error($sformatf("SCRATCH did not read back the write after a core reset at %0d of 40 delays (%0d kept the write before it)",
+                      writes_lost, writes_kept));
+    if (data_lost != 0)
+      error($sformatf("reg_rdata of a read acknowledged before a core reset changed before reg_req fell in %0d of 10 reads",
+                      data_lost));
   endtask
 
   task automatic run_regs();
@@ -2724,6 +2828,7 @@ module murcia_lbs_tb;
       "partial_turn": run_partial_turn();
       "lend_turn":    run_lend_turn();
       "frame_end":    run_frame_end();
+      "reg_reset":    run_reg_reset();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     $display("INFO %s: cells sent %0d, delivered %0d, lost at resets %0d, cut %0d", test_name,

@@ -9,7 +9,7 @@ build=build/tb
 threads=4
 period=0.941
 runs=(workload perm,stranded identity,partial_turn hot,hot_all order,order_full,frame_end
-      backpressure,frames light,seqwrap mix,reuse resets,discard hold,hold_long reset_all,lend_turn regs,testclock)
+      backpressure,frames light,seqwrap mix,reuse resets,discard hold,hold_long reset_all,lend_turn regs,reg_reset,testclock)
 selftest=0
 if [ "${1:-}" = --selftest ]; then
   selftest=1
