@@ -36,44 +36,39 @@ commits after e463429 add CR3's records, pictures and documents and change
 nothing that `make signoff` reads. What each level hands to chip integration,
 and how it was read back, is in the integration notes.
 
-## Release 1.1 (not made)
+## Release 1.0.1 (not made)
 
-Release 1.1 adds a clear-on-read alias of every cell counter (IN_COR_p,
-OUT_COR_p and DROP_COR_p at 0x020 + 4p to 0x022 + 4p) and moves the ID to
-32'h4C42_5302 (register map revision 2, in the interface notes). Only the top's
-`lbs_regs` changes, as ECO `atomic_read` on the routed 1.0 top, and the
-partition's 1.0 database, GDS and views serve 1.1 as they stand. The 1.0 RTL
-and constraints are not edited, and of the flow only the finish stage's
-marker line, the reporting and check scripts and the make rules changed. By
-their diff none of them changes what a 1.0 database holds; no 1.0 build has
-been finished since (CR4 stopped in the top's first ECO round). The RTL and bench change is
-`eco/atomic_read.patch`, which `make atomic_read-sources` applies to a copy under
-`build/atomic_read/`, and the ECO is `flow/eco_atomic_read.tcl` behind
-`make eco-atomic_read`, with its own design file and sign-off configuration
-(`signoff/murcia_lbs_atomic_read.toml`).
+Release 1.0.1 mends the register port's handshake across a core reset. In
+release 1.0 a core reset cleared `reg_ack`, so an access that the master had
+already seen acknowledged, with `reg_req` still high at the end of the reset,
+was served again, and its acknowledge answered the master's next access (a
+write lost, or a read returning 0). Now `reg_ack` and `reg_rdata` keep their
+values through a core reset while the synchronized `reg_req` is high,
+`reg_ack` rises only while the request is up, and an acknowledged access is
+not served again; a request that a reset meets before its acknowledge is
+still served after it (Murcia-LBS interface, Register port). Only the top's
+`lbs_regs` changes (2826612), so the partition's 1.0 layout stands and the top
+is built again by the flow; register map revision 1 and the ID stay as they
+are. The bench's register run `regs` gained a sweep of core resets after the
+acknowledge and a check that `reg_ack` rises only while `reg_req` is high;
+both fail on release 1.0's `lbs_regs`.
 
-Release 1.1 is not made. The specification, the reference model, the RTL
-patch and the bench's `cor` test are done and pass the sign-off command's
-function group (bench, coverage and mutants of the patched design). The ECO
-script edits the netlist (147 cells copied from the patched synthesis, 109
-nets of the routed top reused, 167 dead cells removed), legalizes the new
-cells with every other cell locked, routes the changed nets in a scratch
-session that holds every other net fixed, and splices their wires back
-exactly. The router checks neither corner spacing nor the end-of-line rules
-against the special wiring that holds the other nets, so the route goes in
-rounds: after each splice the router checker runs around the changed nets,
-and the changed nets at such a marker are routed again with the held nets at
-it given to the router as regular FIXED wiring, against which it checks every
-rule. On the routed 1.0 top of CR5 (trial ET2, before the 1.0 ECO rounds) the
-corner-spacing markers on changed nets went 17, 1 and 0 in three rounds (87
-and 75 in ET1, before the held wiring was made exact), but sign-off's routing
-check then failed on an end-of-line keep-out and an end-of-line spacing
-marker between a changed and a held net on M4; with those rules added to the
-rounds the same trial's markers went 22, 7 and 4, the last four on one
-changed net alone (its own end of line on M2), when the trial was stopped
-(see [ECO atomic_read](runs/eco_atomic_read.rst)).
-So no ECO top has been finished: there is no sign-off run of
-`murcia_lbs_atomic_read`, no recorded row for it and no release run of 1.1.
+Release 1.0.1 is not made yet: its top has not been finished and signed off
+(see Status). Until it is, release 1.0 is the signed-off design, and it
+carries the defect above.
+
+## ECO atomic_read (deferred)
+
+The clear-on-read aliases of the counters (register map revision 2, ID
+32'h4C42_5302), planned as release 1.1, were an ECO on release 1.0's routed
+top: `eco/atomic_read.patch` on 1.0's `lbs_regs`, `flow/eco_atomic_read.tcl`,
+`designs/murcia_lbs_atomic_read.json` and
+`signoff/murcia_lbs_atomic_read.toml`. Release 1.0.1's layout no longer
+needs them, so they stay in the tree outside the build and CI; they run at
+ef09596, where the Makefile still includes their rules. That ECO top was never
+finished: the scratch route's last trial (ET2) left four end-of-line markers
+of one changed net against its own shapes (see
+[ECO atomic_read](runs/eco_atomic_read.rst)).
 
 ## Targets and results
 
@@ -116,19 +111,21 @@ in `SIGNOFF PASS lbs_port: 29 passed` and its top's in
 `SIGNOFF PASS murcia_lbs: 30 passed`. Every own check passed in CR3, and the hold buffers are
 5.93% (`lbs_port`) and 3.25% (`murcia_lbs`) of standard-cell area against 8%. The one row of
 [signoff/pending](signoff/pending) is the FIFO unit test's depth 6, a true
-miss at a depth that is not used. Release 1.1 is not signed off (see Release
-1.1 above).
+miss at a depth that is not used. Release 1.0.1, which mends the register
+port, is not signed off yet (see Release 1.0.1 above and the Open list).
 
 RTL freeze: the RTL is frozen as it stands at 6631ab6. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit
-message (the design plan, section RTL freeze).
+message (the design plan, section RTL freeze). The one such change since is
+`lbs_regs` for release 1.0.1, whose reason is the register run's failure on
+1.0's `lbs_regs` (merge 76a128d).
 
 Closed:
 
 - Specification, interface notes, review table and integration notes
   ([Murcia-LBS integration notes](doc/integration.rst)), Murphi models and the
   reference model (`make model`), full RTL of both levels at plan size
-  (`FIFO_DEPTH` 12), the top-level bench (24 tests in its 12 sign-off runs,
+  (`FIFO_DEPTH` 12), the top-level bench (25 tests in its 12 sign-off runs,
   which the release counts alone), and the FIFO unit test.
 - Constraints of both levels and modes, and the flow of both levels from
   synthesis to GDS: scan, clock trees (the partition's registers above the
@@ -144,7 +141,8 @@ Closed:
 - Release 1.0: both levels from a clean checkout in one
   `make signoff SIGNOFF_RELEASE=1` (CR3, 4 hours 55 minutes at e463429), both
   sign-off runs release runs that passed, with every own check, the
-  four-state check and the scan shift simulation passing in the same run.
+  four-state check and the scan shift simulation passing in the same run
+  (the scan shift then ran on the placed databases, see below).
 - Shift mode: `scan_clk_port` carries the partitions' port registers' real
   clock at the top. Both levels' shift SDCs cut the D checks of the stitched
   scan flops, which the scan mux deselects, and the top also cuts the checks
@@ -159,22 +157,27 @@ Closed:
   (`make checks-selftest`, passed in CR3), besides the four-state simulation
   (`make xcheck`) and the scan shift simulation (`make scan-shift`), both of
   which passed in CR3 at both levels.
+- The register port across a core reset (release 1.0.1's RTL): `lbs_regs`
+  keeps an acknowledge and its read data through a core reset while the
+  request is up, and never serves an acknowledged access again. The
+  interface notes, the plan, the integration notes, the review table (R6, E1)
+  and the reference model (`make -C model ref`, 40 cases) state the rule. The
+  register run `regs,reg_reset,testclock` sweeps the release of `reg_req`
+  over the first 20 ns after a core reset that follows an acknowledge, and
+  checks in every test that `reg_ack` rises only while `reg_req` is high. On
+  1.0's `lbs_regs` it fails with five errors (SCRATCH lost the second write
+  at 16 of 40 delays); on the mended RTL the twelve runs pass, and the top's
+  function group (bench, coverage, mutants) passed on this commit's sources.
+- The interface notes give the admissible traffic in numbers (at most
+  n + 16 beats in any n port cycles to one output), what longer bursts and
+  random traffic get, the latency at the pins, the reset timing of
+  `rx_ready`, `tx_valid` and `reg_ack`, the SLOT read's cycle, the partition
+  pins' latencies and their behaviour in reset, and the fate of a cell that a
+  core reset or all resets meet at rx. Each bound was measured on the RTL in
+  simulation with probe benches that are not part of the project.
 - IR drop at the top: the reworked grid carries the sign-off command's
   charge (1.50% and 1.27% in CR3's sign-off run), and the grid stage removes the
   V7 cuts that stood outside their M8 strap (no V7.AUX.1 in CR3).
-- Release 1.1, so far: register map revision 2 in the interface notes
-  (sections Register port, Register map and Register bus latency) and in the
-  reference model (`make -C model ref`, 42 cases), the review table's rows E1
-  to E4, the RTL patch of `lbs_regs` (no register added: the COR decode comes
-  from the captured address, and a COR read starts the wait counter at 3),
-  and the bench's `cor` test in the run `regs,cor,testclock`. The ECO
-  configuration's function group passes in CI (bench, coverage 99.85% of lines
-  and 99.62% of branches, mutants 30 of 30 and 20 of 20), and so does the
-  four-state check of the patched RTL (`make xcheck-atomic_read`).
-- The changed registers come from an equivalence proof of the two versions of
-  `lbs_regs` (41 flops of the top), and their cones from the patched
-  synthesis (324 cells); the plan's section ECO atomic_read derives the
-  estimate and the goals from them.
 - CI's early run of the top judges the partition's paths: it passes its own
   views' folder to the configuration's `views` variable.
 - The `frame_end` test catches mutant 99 of `lbs_port` at every seed from 1 to
@@ -220,22 +223,25 @@ Open:
   last beat meets a loading slot.
 - The bounds of `partial_turn` (at most 8 of 16 later cells may pass the lone
   cell) and `lend_turn` are partly judgements.
-- ECO `atomic_read`: the top's ECO has not been finished. The route rounds
-  clear the corner-spacing markers on the partition (EA3, sign-off's routing
-  check passes) and on the top (ET2), but the end-of-line markers that
-  sign-off's routing check also reports were not cleared: four remained on one
-  changed net against its own shapes after five rounds of ET2, and it is not
-  known whether sign-off's check reports them or another round clears them. The route took 36
-  minutes on four shared cores in ET2, not the few minutes the plan aims at.
-  The ECO top's own checks, hand-off views, `[frozen]` exceptions and kept
-  layers, sign-off run and recorded row do not exist yet, and the ECO's
-  timing step has not run on a finished ECO top.
-- The `cor` test's meets of a clear with an IN, OUT or DROP increment (and the
-  DROP step of 2) are inferred from the bench's alignment of clocks, slot and
-  request, not seen at the pins, and its sweeps start at offsets measured on
-  this RTL; DROP is swept on port 3 alone. The register test `regs` still
-  writes 0x020 and 0x021 as unmapped addresses, which on 1.1 are IN_COR_0 and
-  OUT_COR_0 and read 0 there only because no cell has been sent yet.
+- Release 1.0.1's layout: the partition and the top are built again in CR6
+  (see [Runs from a clean checkout](runs/clean_run.rst)), the top on the
+  mended `lbs_regs`. CR6 was not finished in this session; the top's
+  sign-off run, its own checks (`make checks`, `make scan-shift` on the
+  finished databases, `make hold-account`, `make mac-hold`,
+  `make handoff-check`), its recorded row in `runs/signoff.csv` and the
+  release run are still to come.
+- The scan shift simulation now shifts each level's finished database
+  (`6_final.odb`) and holds the traced chains to the integration notes' chain
+  table and to the stitched order. Release 1.0's finished databases were
+  never shifted: CR3's `make scan-shift` ran on the placed ones.
+- The latency bound at admissible load (300 ns) rests on about 1,000
+  simulated admissible runs whose worst cell took 262.7 ns; what makes that
+  tail was not traced, so a harder admissible pattern could go further.
+- The bench's register master did not reproduce one outcome of the defect
+  mended in 1.0.1, a read that takes a stray acknowledge and returns 0; its
+  read-back check covers that case but was never seen to fire on it.
+- ECO `atomic_read` is deferred (see above). Its `cor` test fails on the
+  mended `lbs_regs`, since it expects the loss that 1.0.1 removed.
 - The reference model's random register runs hold no core or port reset (the
   reset cases are written by hand), and it does not model the counters'
   wrap at 2^32.
