@@ -446,7 +446,7 @@ class Design:
                 continue
             if cell in self.modules:
                 inner_flops, inner_inversion, inner_input = self.trace(cell, pin_bit)
-                flops += [f"{instance}/{flop}" for flop in inner_flops]
+                flops += [f"{instance}/{flop}" for flop in reversed(inner_flops)]
                 inversion ^= inner_inversion
                 net = self.connection(module_name, instance, inner_input)
                 continue
