@@ -27,8 +27,9 @@ unit:
 model:
 	$(MAKE) -C model all
 
-# scan shift through every chain of both placed levels (outside CI: about nine minutes)
-scan-shift: place-lbs_port place-murcia_lbs
+# Scan shift through every chain of both finished levels. Each chain is also held to the chain
+# table of Murcia-LBS integration, Scan, and to the order in the stitched database. Outside CI.
+scan-shift: final-lbs_port final-murcia_lbs
 	tests/scan/run.sh
 
 # four-state simulation: no control output unknown after reset

@@ -421,12 +421,14 @@ class Design:
         return None
 
     def trace(self, module_name, out_bit):
-        """Flops from scan input to out_bit (a port bit), their inversion and the scan input reached."""
+        """Flops from scan input to out_bit (a port bit), their inversion, the scan input reached and
+        the blocks passed (instance, scan output, flops inside)."""
         key = (module_name, out_bit)
         if key in self.chains:
             return self.chains[key]
         drivers = self.driver_map(module_name)
         flops = []
+        blocks = []
         inversion = 0
         net = out_bit
         seen = set()
@@ -445,8 +447,9 @@ class Design:
                 net = self.connection(module_name, instance, "SI")
                 continue
             if cell in self.modules:
-                inner_flops, inner_inversion, inner_input = self.trace(cell, pin_bit)
+                inner_flops, inner_inversion, inner_input, _ = self.trace(cell, pin_bit)
                 flops += [f"{instance}/{flop}" for flop in reversed(inner_flops)]
+                blocks.append((instance, pin_bit, len(inner_flops)))
                 inversion ^= inner_inversion
                 net = self.connection(module_name, instance, inner_input)
                 continue
@@ -456,7 +459,7 @@ class Design:
                                  f"after {len(flops)} flops from the scan output")
             net = self.connection(module_name, instance, passing[0])
             inversion ^= passing[1]
-        result = (list(reversed(flops)), inversion, net)
+        result = (list(reversed(flops)), inversion, net, list(reversed(blocks)))
         self.chains[key] = result
         return result
 
@@ -468,6 +471,135 @@ class Design:
             elif cell in self.modules:
                 total += self.count_flops(cell)
         return total
+
+
+# CHAIN TABLE
+# A partition's chains are named in the table as "partition p", which is instance u_portP.
+PARTITION = "u_port{}"
+
+
+def read_table(path):
+    """Chain count, flop count and lengths of each level in the Scan section's table."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    starts = [index for index in range(len(lines) - 1)
+              if lines[index].strip() == "Scan" and re.fullmatch(r"-{4,}", lines[index + 1].strip())]
+    if len(starts) != 1:
+        raise SystemExit(f"{path}: expected one Scan section, found {len(starts)}")
+    rules = []
+    for index in range(starts[0] + 2, len(lines)):
+        underline = lines[index + 1].strip() if index + 1 < len(lines) else ""
+        if lines[index].strip() and re.fullmatch(r"[-=~^]{4,}", underline):
+            break
+        if re.fullmatch(r"=+( +=+)+\s*", lines[index]):
+            rules.append(index)
+            if len(rules) == 3:
+                break
+    if len(rules) != 3:
+        raise SystemExit(f"{path}: no table in the Scan section")
+    columns = [match.start() for match in re.finditer(r"=+", lines[rules[0]])]
+
+    def cells(line):
+        edges = columns[1:] + [None]
+        return [line[start:end].strip() for start, end in zip(columns, edges)]
+
+    header = [""] * len(columns)
+    for line in lines[rules[0] + 1:rules[1]]:
+        header = [f"{name} {cell}".strip() for name, cell in zip(header, cells(line))]
+    rows = []
+    for line in lines[rules[1] + 1:rules[2]]:
+        if not line.strip():
+            continue
+        if line[:columns[1]].strip():
+            rows.append(cells(line))
+        elif rows:
+            rows[-1] = [f"{name} {cell}".strip() for name, cell in zip(rows[-1], cells(line))]
+    column = {}
+    for name in ("Level", "Chains", "Lengths", "Flops on chains"):
+        if name not in header:
+            raise SystemExit(f"{path}: the Scan table has no column '{name}'")
+        column[name] = header.index(name)
+
+    table = {}
+    for row in rows:
+        level = row[column["Level"]]
+        try:
+            table[level] = {"chains": int(row[column["Chains"]]),
+                            "flops": int(row[column["Flops on chains"]].replace(",", "")),
+                            "lengths": row[column["Lengths"]]}
+        except ValueError:
+            raise SystemExit(f"{path}: the Scan table's row {level} has no count in Chains or Flops on chains")
+    return table
+
+
+def chain_ranges(text, count):
+    """Chains and their entries: a length, or (p, k) for chain k of partition p."""
+    entries = {}
+    for item in re.split(r",\s+", text):
+        match = re.fullmatch(r"(.+?):\s*(.+)", item.strip())
+        if not match:
+            raise SystemExit(f"length item '{item}' has no colon")
+        chains, value = match.groups()
+        if value == "partition p's chains":
+            block = re.fullmatch(r"(\d+)p to \1p \+ (\d+)", chains)
+            if not block:
+                raise SystemExit(f"partition chains '{chains}' are not of the form Np to Np + M")
+            size, last = int(block.group(1)), int(block.group(2))
+            partition = 0
+            while size * partition + last < count:
+                for offset in range(last + 1):
+                    entries.setdefault(size * partition + offset, []).append((partition, offset))
+                partition += 1
+            continue
+        if not value.isdigit():
+            raise SystemExit(f"length item '{item}' has no length")
+        single = re.fullmatch(r"(\d+)", chains)
+        pair = re.fullmatch(r"(\d+) and (\d+)", chains)
+        span = re.fullmatch(r"(\d+) to (\d+)", chains)
+        if single:
+            numbers = [int(single.group(1))]
+        elif pair:
+            numbers = [int(pair.group(1)), int(pair.group(2))]
+        elif span:
+            numbers = list(range(int(span.group(1)), int(span.group(2)) + 1))
+        else:
+            raise SystemExit(f"length item '{item}' names no chains")
+        for chain in numbers:
+            entries.setdefault(chain, []).append(int(value))
+    if sorted(entries) != list(range(count)) or any(len(entry) != 1 for entry in entries.values()):
+        raise SystemExit(f"lengths '{text}' do not give each of chains 0 to {count - 1} exactly once")
+    return {chain: entry[0] for chain, entry in entries.items()}
+
+
+def table_chains(table, level, partition_level):
+    """Each chain's expected length and the partition chain it is, or None for a level's own flops."""
+    if level not in table:
+        raise SystemExit(f"the Scan table has no row {level}")
+    expected = {}
+    for chain, entry in chain_ranges(table[level]["lengths"], table[level]["chains"]).items():
+        if isinstance(entry, int):
+            expected[chain] = (entry, None)
+            continue
+        partition, offset = entry
+        if partition_level is None:
+            raise SystemExit(f"{level} has no partition instance {PARTITION.format(partition)}")
+        inner = table_chains(table, partition_level, None)
+        if offset not in inner:
+            raise SystemExit(f"the Scan table's {partition_level} has no chain {offset}")
+        expected[chain] = (inner[offset][0], (PARTITION.format(partition), offset))
+    return expected
+
+
+def bit_index(bit):
+    return int(re.fullmatch(r".*\[(\d+)\]", bit).group(1))
+
+
+def describe(length, blocks):
+    parts = [f"{instance} chain {bit_index(pin)}" for instance, pin, _ in blocks]
+    own = length - sum(inner for _, _, inner in blocks)
+    if own or not blocks:
+        parts.append("own flops")
+    return " and ".join(parts) + f" of {length}"
 
 
 # OUTPUTS
@@ -499,11 +631,27 @@ def write_wrapper(path, top, shift_clock, chains):
         handle.write("\n".join(lines))
 
 
+def trace_all(design, top, count):
+    """Each chain's (flops, inversion, blocks), or the error that broke its trace."""
+    chains = {}
+    for index in range(count):
+        try:
+            flops, inversion, start, blocks = design.trace(top.name, f"scan_out[{index}]")
+            if start != f"scan_in[{index}]":
+                raise TraceError(f"scan_out[{index}] traces back to {start}, not to scan_in[{index}]")
+            chains[index] = (flops, inversion, blocks)
+        except TraceError as error:
+            chains[index] = error
+    return chains
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--shift-clock", required=True)
     parser.add_argument("--netlist", action="append", required=True)
+    parser.add_argument("--stitched", required=True, help="the level's netlist from its stitched database")
+    parser.add_argument("--table", required=True, help="the document with the Scan section's chain table")
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--liberty-dir", required=True)
     parser.add_argument("--out", required=True)
@@ -514,7 +662,13 @@ def main():
         modules.update(read_netlist(path))
     if arguments.top not in modules:
         raise SystemExit(f"module {arguments.top} is in none of the netlists")
+    stitched_modules = dict(modules)
+    stitched = read_netlist(arguments.stitched)
+    if arguments.top not in stitched:
+        raise SystemExit(f"module {arguments.top} is not in {arguments.stitched}")
+    stitched_modules.update(stitched)
     models = hand_models(arguments.model)
+    table = read_table(arguments.table)
 
     used = {}
     for module in modules.values():
@@ -523,7 +677,10 @@ def main():
                 used.setdefault(cell, 0)
                 used[cell] += sum(1 for bits in pins.values() if bits)
     wanted = {cell for cell in used if cell not in models}
-    cells = read_liberty(arguments.liberty_dir, {cell for cell in wanted if cell.endswith(("_R", "_L", "_SL"))})
+    stitched_cells = {cell for module in stitched.values() for cell, _, _ in module.instances
+                      if cell not in modules and cell not in models}
+    cells = read_liberty(arguments.liberty_dir,
+                         {cell for cell in wanted | stitched_cells if cell.endswith(("_R", "_L", "_SL"))})
 
     # CELL MODELS
     # A cell with no Liberty view and no pin in the netlist (the tap cell) is physical only.
@@ -544,29 +701,88 @@ def main():
     if top.port_bits("scan_in") != [bit.replace("scan_out", "scan_in") for bit in top.port_bits("scan_out")]:
         raise SystemExit("scan_in and scan_out differ in range")
     design = Design(modules, cells, models)
+    chains = trace_all(design, top, count)
     on_chains = {}
     lines = []
-    for index in range(count):
-        try:
-            flops, inversion, start = design.trace(top.name, f"scan_out[{index}]")
-            if start != f"scan_in[{index}]":
-                raise TraceError(f"scan_out[{index}] traces back to {start}, not to scan_in[{index}]")
-            for flop in flops:
-                if flop in on_chains:
-                    raise TraceError(f"{flop} is on chains {on_chains[flop]} and {index}")
-                on_chains[flop] = index
-            lines.append(f"chain {index} {len(flops)} {inversion}")
-            first = flops[0] if flops else "-"
-            last = flops[-1] if flops else "-"
-            print(f"trace: chain {index} length {len(flops)} inversion {inversion} first {first} last {last}")
-        except TraceError as error:
+    for index, chain in chains.items():
+        if isinstance(chain, TraceError):
             lines.append(f"chain {index} 0 0")
-            print(f"trace: chain {index} broken: {error}")
+            print(f"trace: chain {index} broken: {chain}")
+            continue
+        flops, inversion, _ = chain
+        duplicate = next((flop for flop in flops if flop in on_chains), None)
+        if duplicate:
+            chains[index] = TraceError(f"{duplicate} is on chains {on_chains[duplicate]} and {index}")
+            lines.append(f"chain {index} 0 0")
+            print(f"trace: chain {index} broken: {chains[index]}")
+            continue
+        for flop in flops:
+            on_chains[flop] = index
+        lines.append(f"chain {index} {len(flops)} {inversion}")
+        first = flops[0] if flops else "-"
+        last = flops[-1] if flops else "-"
+        print(f"trace: chain {index} length {len(flops)} inversion {inversion} first {first} last {last}")
     flops = design.count_flops(top.name)
     print(f"trace: {len(on_chains)} of {flops} scan flops on chains")
     with open(f"{arguments.out}/chains.txt", "w") as handle:
         handle.write(f"flops {flops} {len(on_chains)}\n")
         handle.write("\n".join(lines) + "\n")
+
+    # TABLE
+    # A broken chain fails in the shift already and is not compared again.
+    partitions = {cell for cell, instance, _ in top.instances if re.fullmatch(PARTITION.format(r"\d+"), instance)}
+    if len(partitions) > 1:
+        raise SystemExit(f"the partition instances are of several modules: {sorted(partitions)}")
+    expected = table_chains(table, top.name, partitions.pop() if partitions else None)
+    failures = 0
+    if table[top.name]["chains"] != count:
+        print(f"FAIL table {table[top.name]['chains']} chains, traced {count}")
+        failures += 1
+    if table[top.name]["flops"] != len(on_chains):
+        print(f"FAIL table {table[top.name]['flops']} flops on chains, traced {len(on_chains)}")
+        failures += 1
+    for index, chain in chains.items():
+        if isinstance(chain, TraceError) or index not in expected:
+            continue
+        length, block = expected[index]
+        traced_flops, _, blocks = chain
+        traced_blocks = [(instance, bit_index(pin)) for instance, pin, _ in blocks]
+        own = len(traced_flops) - sum(inner for _, _, inner in blocks)
+        wanted_blocks = [block] if block else []
+        if traced_blocks != wanted_blocks or (block and own):
+            position = f"{block[0]} chain {block[1]} of {length}" if block else f"own flops of {length}"
+            print(f"chain {index} FAIL table position {position}, traced {describe(len(traced_flops), blocks)}")
+            failures += 1
+        elif len(traced_flops) != length:
+            print(f"chain {index} FAIL table length {length}, traced {len(traced_flops)}")
+            failures += 1
+    if not failures:
+        print(f"table: {count} chains of {len(on_chains)} flops as in Murcia-LBS integration, Scan")
+
+    # STITCHED ORDER
+    stitched_chains = trace_all(Design(stitched_modules, cells, models), stitched_modules[top.name], count)
+    failures = 0
+    for index, chain in chains.items():
+        if isinstance(chain, TraceError):
+            continue
+        reference = stitched_chains[index]
+        if isinstance(reference, TraceError):
+            print(f"chain {index} FAIL order, the stitched trace is broken: {reference}")
+            failures += 1
+            continue
+        traced_flops, stitched_flops = chain[0], reference[0]
+        if traced_flops == stitched_flops:
+            continue
+        position = next((place for place, (left, right) in enumerate(zip(traced_flops, stitched_flops))
+                         if left != right), None)
+        if position is None:
+            print(f"chain {index} FAIL order, {len(stitched_flops)} flops stitched, {len(traced_flops)} traced")
+        else:
+            print(f"chain {index} FAIL order, flop {position + 1} stitched {stitched_flops[position]}, "
+                  f"traced {traced_flops[position]}")
+        failures += 1
+    if not failures:
+        print("order: every traced chain in its stitched order")
 
     write_wrapper(f"{arguments.out}/scan_dut.v", top, arguments.shift_clock, count)
 

@@ -19,6 +19,7 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
     source $::env(CASE)
 }
 
+# Fill is left out, as in the hand-off netlist.
 file mkdir [file dirname $::env(NETLIST)]
-write_verilog $::env(NETLIST)
+write_verilog -remove_cells $finish(fill_cells) $::env(NETLIST)
 puts "netlist: $::env(NETLIST) with [llength [$block getInsts]] instances"
