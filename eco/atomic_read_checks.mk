@@ -29,10 +29,12 @@ xcheck-atomic_read: atomic_read-sources
 	XCHECK_RTL=$(ECO_AR)/rtl XCHECK_OUT=$(BUILD)/xcheck/atomic_read XCHECK_ID=$(ECO_AR_ID) tests/xcheck/run.sh
 
 # The ECO top has no placed database, so its chains are traced in the finished one, through its
-# hold buffers. The partition is shifted as in release 1.0 and is not run again on its own.
+# hold buffers, and their order is that of the 1.0 top's stitched database. The partition is
+# shifted as in release 1.0 and is not run again on its own.
 scan-shift-atomic_read:
 	SCAN_PORT_DB=$(LBS_PORT)/5_place.odb SCAN_TOP_DB=$(ECO_AR_TOP)/6_final.odb SCAN_VIEWS=$(TOP_VIEWS) \
-	    SCAN_OUT=$(BUILD)/scan/atomic_read SCAN_LEVELS=murcia_lbs tests/scan/run.sh
+	    SCAN_TOP_STITCHED=$(TOP)/5_1_gpl.odb SCAN_OUT=$(BUILD)/scan/atomic_read SCAN_LEVELS=murcia_lbs \
+	    tests/scan/run.sh
 
 # HOLD BUFFERS
 hold-account-atomic_read:
