@@ -41,12 +41,12 @@ done
 needed="$models $table tests/scan/write_netlist.tcl tests/scan/scan_shift.py tests/scan/scan_shift_tb.sv"
 for level in $levels; do
   case "$level" in
-    lbs_port)   needed="$needed $port_db $port_stitched" ;;
-    murcia_lbs) needed="$needed $port_db $top_db $top_stitched $VIEWS_DIR/lbs_port.lef" ;;
-    bad)        needed="$needed $port_db $port_stitched $bad_case" ;;
-    bad_table)  needed="$needed $port_db $port_stitched $bad_table" ;;
+    lbs_port)     needed="$needed $port_db $port_stitched" ;;
+    murcia_lbs)   needed="$needed $port_db $top_db $top_stitched $VIEWS_DIR/lbs_port.lef" ;;
+    bad)          needed="$needed $port_db $port_stitched $bad_case" ;;
+    bad_table)    needed="$needed $port_db $port_stitched $bad_table" ;;
     bad_position) needed="$needed $position_netlist $position_table" ;;
-    *)          echo "SCAN FAIL unknown level $level"; exit 1 ;;
+    *)            echo "SCAN FAIL unknown level $level"; exit 1 ;;
   esac
 done
 for file in $needed; do
