@@ -142,6 +142,10 @@ for level in $levels; do
 
   if run_level; then
     echo "LEVEL $level PASS in $(( $(date +%s) - start )) s"
+    if [ -n "$listing" ]; then
+      echo "bad case passed: $listing"
+      missed=1
+    fi
   else
     echo "LEVEL $level FAIL in $(( $(date +%s) - start )) s, see $dir"
     verdict=FAIL
@@ -164,6 +168,15 @@ for level in $levels; do
   fi
 done
 
-[ $missed = 0 ] || echo "SCAN BAD CASE MISSED"
 echo "SCAN $verdict"
+
+# With "bad", the script succeeds only when every bad case failed as it lists.
+if [ "$mode" = bad ]; then
+  if [ $missed = 0 ]; then
+    echo "SCAN BAD CASES FAIL AS LISTED"
+    exit 0
+  fi
+  echo "SCAN BAD CASE MISSED"
+  exit 1
+fi
 [ "$verdict" = PASS ]
