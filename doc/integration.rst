@@ -426,10 +426,14 @@ murcia_lbs   76        16p to 16p + 15: partition p's chains,       34,312      
 
 The lengths are those of CR1's scan stage at both levels. Every chain has at
 most 700 flops and lies in one level and one clock domain. Each SDFHx1 stage
-inverts, so a chain of even length comes out uninverted. The shift test
-``make scan-shift`` passed on every chain of both levels in CR3. The top's chains come out on ``scan_in`` and ``scan_out`` 0 to 75
-of the south edge, bits 16p to 16p + 15 for partition p and 64 to 75 for the
-top's own flops.
+inverts, so a chain of even length comes out uninverted. The top's chains
+come out on ``scan_in`` and ``scan_out`` 0 to 75 of the south edge, bits 16p to
+16p + 15 for partition p and 64 to 75 for the top's own flops.
+
+``make scan-shift`` shifts every chain of each level's finished database,
+with the partition's finished netlist in each partition at the top, and holds
+each traced chain to this table and to the flop order of the stitched
+database. CR3's run shifted the placed databases only.
 
 Shift mode is ``test_mode`` 1 and ``scan_en`` 1 with ``scan_clk`` at 100 MHz.
 Only that state and the functional state (both 0) are timed, so the test
