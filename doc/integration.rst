@@ -404,12 +404,13 @@ is served after the reset, and one already acknowledged is not served again,
 so the master need do nothing about a core reset (Murcia-LBS interface,
 Register port).
 
-Release 1.0 has register map revision 1 (ID 32'h4C42_5301). Release 1.1
-(revision 2, ID 32'h4C42_5302) adds the clear-on-read aliases of the counters
-at 0x020 + 4p to 0x022 + 4p, so chip software reads the ID first and uses the
-aliases only on revision 2. The top's pins are the same in both revisions.
-Release 1.1's own top, views and SDC are not made yet, so every figure in these
-notes is release 1.0's.
+Releases 1.0 and 1.0.1 have register map revision 1 (ID 32'h4C42_5301), and
+only 1.0.1 keeps an acknowledge through a core reset as above. Revision 2 (ID
+32'h4C42_5302), with the clear-on-read aliases of the counters at 0x020 + 4p to
+0x022 + 4p, is not in any release yet, so chip software reads the ID first and
+uses the aliases only on revision 2. The top's pins are the same in every
+revision. Every figure in these notes is from release 1.0's layouts (CR3).
+Release 1.0.1's partition is 1.0's, and its top has not been finished.
 
 Scan
 ----
