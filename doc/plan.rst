@@ -343,10 +343,11 @@ counter clears it. A clear in the same cycle as an increment leaves the counter
 at the increment (finding m6). The counters are read over ``rb_*`` as the
 interface notes say.
 
-Release 1.0 has register map revision 1 (ID 32'h4C42_5301), with the RC
-addresses alone. Release 1.1 has revision 2 (ID 32'h4C42_5302), which adds a
-clear-on-read (COR) alias of every counter at 0x020 + 4p to 0x022 + 4p. Only
-the top's ``lbs_regs`` changes, as ECO ``atomic_read`` on the routed 1.0 top.
+Releases 1.0 and 1.0.1 have register map revision 1 (ID 32'h4C42_5301), with
+the RC addresses alone. Revision 2 (ID 32'h4C42_5302) adds a clear-on-read
+(COR) alias of every counter at 0x020 + 4p to 0x022 + 4p. It was planned as
+release 1.1, ECO ``atomic_read`` on the routed 1.0 top, which is deferred
+(section ECO atomic_read). Only the top's ``lbs_regs`` changes.
 The partition already returns the value before the clear on ``rb_rdata`` after
 a write access, since its read register and the counter load at the same edge.
 A COR read is issued to the partition as a write, and ``lbs_regs`` loads
@@ -745,7 +746,10 @@ ECO atomic_read
 ---------------
 
 Release 1.1 changes only ``lbs_regs`` and is made as an ECO on the routed 1.0
-top, whose RTL, constraints and flow stay as they are. The patch
+top, whose RTL, constraints and flow stay as they are. It is deferred: its
+patch is written against release 1.0's ``lbs_regs``, which release 1.0.1
+replaced, so the ECO's rules run only at ef09596 and the derivation below is
+1.0's. The patch
 ``eco/atomic_read.patch`` is applied to a copy of the sources, and the partition's
 1.0 database, GDS and views serve 1.1 unchanged.
 
