@@ -722,6 +722,17 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
      - 281 (partition, checker)
      - 4,512.2 (partition)
      - 24,624 (partition)
+   * - CR6
+     - both
+     - 2826612, fresh build folder (release 1.0.1's RTL)
+     - partition finished (CR3's figures); top past its clock tree, routing when recorded
+     - +13.9 (partition)
+     - 0.0
+     - +20.9 SS, +5.0 FF (partition)
+     - 0
+     - 281 (partition, checker)
+     - 4,512.2 (partition)
+     - 24,624 (partition)
    * - EA3
      - lbs_port
      - 58 nets of CR5's ``7_route.odb`` routed again alone, be0a127
@@ -770,7 +781,7 @@ Records
   checks (C1, C2, TR1, TS1, C3, TR2, TS2, the top on the rebuilt partition C4, TR3, TF3,
   TS3, on the signed-off partition C5, TR4, TF4, TS4, flat timing with one joined SPEF, and on
   F5 C6, TR5, TF5, TS5, TF6, TS6, TF7 and TS7).
-- ``clean_run.rst``: CR3, the release run of 1.0 in one ``make signoff SIGNOFF_RELEASE=1`` at
+- ``clean_run.rst``: CR6, release 1.0.1's layouts (not finished); CR3, the release run of 1.0 in one ``make signoff SIGNOFF_RELEASE=1`` at
   e463429, with both levels' release sign-off runs, own checks and hold-buffer account; NU1, the README's test command from a fresh checkout as a new reader runs it;
   CR2, the closure run of both levels in one ``make signoff`` at a3232f3, with
   its sign-off runs, own checks, hold-buffer account and the fixes of its top's three sign-off

@@ -1,6 +1,65 @@
 Runs from a clean checkout
 ==========================
 
+Run CR6, release 1.0.1's layouts (not finished)
+-----------------------------------------------
+
+CR6 builds both levels again for release 1.0.1, whose only design change is
+the top's ``lbs_regs`` (2826612). It is ``make final-lbs_port THREADS=8`` started
+at 2826612 in a fresh build folder, followed by ``make final-murcia_lbs handoff
+THREADS=8`` in the same folder. The commits that landed while it ran change no
+stage input (Makefile targets, scripts of the own checks, testbench, model and
+documents), and the stages check their inputs by content, so the layouts are
+those that ``make signoff`` builds at the landed commit. Four simulation jobs
+ran beside the partition's routing and first ECO round, which took longer than
+in CR3 for that reason.
+
+Partition
+~~~~~~~~~
+
+Every stage printed CR3's figures, so the partition's layout is 1.0's:
+
+====================== ========= ========= ===============================================
+Stage                  CR6       CR3       Result (both runs)
+====================== ========= ========= ===============================================
+synthesis              24 s      18 s      18,944 cells
+floorplan, grid, scan  29 s      24 s      core 93.204 x 89.100 um, 54.02%
+global placement       129 s     126 s
+placement              37 s      34 s      WNS +1.2 ps (ideal clocks)
+clock tree             420 s     350 s     setup +1.1 ps, 16 shift-mode hold cells
+routing                57 min    34 min    overflow 0, 0 router violations, setup +5.4 ps
+8_eco                  82 min    54 min    func 200 cells, shift 60 cells
+8_2_eco                70 min    47 min    func 16 cells, shift 4 cells
+finish                 252 s     172 s     setup +13.9 ps, hold +20.9 SS, +11.2 TT, +5.0 FF, 24,624
+                                           cells, hold buffers 5.93%, 281 checker markers
+====================== ========= ========= ===============================================
+
+The scan shift simulation ran on the finished partition for the first time
+(``SCAN_LEVELS=lbs_port tests/scan/run.sh`` on ``6_final.odb``, the check that
+``make scan-shift`` now runs); its lines are below with the partition's
+sign-off run.
+
+Top
+~~~
+
+The top is built on the mended ``lbs_regs``, so its netlist and placement
+differ from CR3's from synthesis on:
+
+====================== ========= ============================================================
+Stage                  CR6       Result (CR3's in parentheses)
+====================== ========= ============================================================
+abstract               137 s     as CR3
+synthesis to placement 519 s     15,485 cells from synthesis; bus route overflow 0, worst bank
+                                 cut 35.5% (35.5%); placement WNS -22.1 ps (-1.4) with ideal
+                                 clocks, 19,086 cells (18,945)
+clock tree             533 s     setup +2.5 ps (+8.2), hold +7.1 SS, +4.2 FF (+11.4, +4.9);
+                                 shift round 3 cells (3)
+====================== ========= ============================================================
+
+The top's routing started at 23:13 and was still running when this record was
+written; its ECO rounds, finish, hand-off, sign-off run and own checks are
+still to come.
+
 Run CR3, the release run
 ------------------------
 
