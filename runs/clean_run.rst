@@ -36,8 +36,19 @@ finish                 252 s     172 s     setup +13.9 ps, hold +20.9 SS, +11.2 
 
 The scan shift simulation ran on the finished partition for the first time
 (``SCAN_LEVELS=lbs_port tests/scan/run.sh`` on ``6_final.odb``, the check that
-``make scan-shift`` now runs); its lines are below with the partition's
-sign-off run.
+``make scan-shift`` now runs), in 203 s::
+
+   trace: 7260 of 7260 scan flops on chains
+   table: 16 chains of 7260 flops as in Murcia-LBS integration, Scan
+   order: every traced chain in its stitched order
+   FIGURE scan_longest_chain 674
+   LEVEL lbs_port PASS in 203 s
+
+The bad cases (``tests/scan/run.sh bad`` on the partition's ``8_eco.odb``) ended in
+``SCAN BAD CASES FAIL AS LISTED``: a broken chain, a flop off every chain, two
+flops swapped in chain 12 (seen only by the order check), a table with one
+length wrong and a chain too many, and a small top with two partition chains
+crossed.
 
 Top
 ~~~

@@ -232,8 +232,11 @@ Open:
   release run are still to come.
 - The scan shift simulation now shifts each level's finished database
   (`6_final.odb`) and holds the traced chains to the integration notes' chain
-  table and to the stitched order. Release 1.0's finished databases were
-  never shifted: CR3's `make scan-shift` ran on the placed ones.
+  table and to the stitched order; `tests/scan/run.sh bad` fails on its three
+  bad cases as they list. On CR6's finished partition, whose figures are
+  CR3's, all 16 chains shifted and matched the table and the stitched order
+  (7,260 flops). No finished top has been shifted: CR3's `make scan-shift`
+  ran on the placed databases, and CR6's top is not finished.
 - The latency bound at admissible load (300 ns) rests on about 1,000
   simulated admissible runs whose worst cell took 262.7 ns; what makes that
   tail was not traced, so a harder admissible pattern could go further.
