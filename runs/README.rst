@@ -725,7 +725,7 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
    * - CR6
      - both
      - 2826612, fresh build folder (release 1.0.1's RTL)
-     - partition finished (CR3's figures); top past its clock tree, routing when recorded
+     - partition finished and signed off (CR3's figures); top routed (setup -16.1 ps at SS), in its first ECO round when recorded
      - +13.9 (partition)
      - 0.0
      - +20.9 SS, +5.0 FF (partition)

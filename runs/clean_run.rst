@@ -44,6 +44,19 @@ The scan shift simulation ran on the finished partition for the first time
    FIGURE scan_longest_chain 674
    LEVEL lbs_port PASS in 203 s
 
+The partition's sign-off run on CR6's layout (``signoff run signoff/lbs_port.toml -j 4``
+at 049273f, a plain run that compares its figures with ``runs/signoff.csv``, 38 minutes beside
+the top's routing) passed every class, the record among them, with the new register run in
+its bench::
+
+   PASS  bench        16 of 16 items passed
+   PASS  mutants      2 of 2 items passed, 2020 s
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS lbs_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are CR3's: setup +14.6 ps at SS, hold 5.0 ps, 39.52 mW, mutants 29 of 30 and 19
+of 20 in control, DRC on the same 36 of 100 windows. It is not a release run (``--release``).
+
 The bad cases (``tests/scan/run.sh bad`` on the partition's ``8_eco.odb``) ended in
 ``SCAN BAD CASES FAIL AS LISTED``: a broken chain, a flop off every chain, two
 flops swapped in chain 12 (seen only by the order check), a table with one
@@ -67,9 +80,18 @@ clock tree             533 s     setup +2.5 ps (+8.2), hold +7.1 SS, +4.2 FF (+1
                                  shift round 3 cells (3)
 ====================== ========= ============================================================
 
-The top's routing started at 23:13 and was still running when this record was
-written; its ECO rounds, finish, hand-off, sign-off run and own checks are
-still to come.
+====================== ========= ============================================================
+Stage                  CR6       Result (CR3's in parentheses)
+====================== ========= ============================================================
+routing                55 min    overflow 0, 0 router violations, 22,756 cells (22,481), hold
+                                 buffers 3.07% (2.86%), setup -16.1 ps at SS (+17.9), hold
+                                 +0.8 SS, -6.3 FF (+3.8, -7.1)
+====================== ========= ============================================================
+
+After routing the top misses setup by 16.1 ps at SS (TNS -20.9 ps), which the
+first ECO round's functional repair is there to mend; the round started at
+00:08 and was running at the end of the session, so the top's finish,
+hand-off, sign-off run and own checks are still to come.
 
 Run CR3, the release run
 ------------------------

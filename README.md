@@ -53,9 +53,15 @@ are. The bench's register run `regs` gained a sweep of core resets after the
 acknowledge and a check that `reg_ack` rises only while `reg_req` is high;
 both fail on release 1.0's `lbs_regs`.
 
-Release 1.0.1 is not made yet: its top has not been finished and signed off
-(see Status). Until it is, release 1.0 is the signed-off design, and it
-carries the defect above.
+Release 1.0.1 is not made yet. CR6 rebuilt the partition with CR3's figures,
+and its sign-off run on this commit's sources (049273f, the new register run
+in its bench) ended in
+
+    SIGNOFF PASS lbs_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top has not been finished and signed off (see Status and
+[Runs from a clean checkout](runs/clean_run.rst)). Until it is, release 1.0
+is the signed-off design, and it carries the defect above.
 
 ## ECO atomic_read (deferred)
 
@@ -225,7 +231,9 @@ Open:
   cell) and `lend_turn` are partly judgements.
 - Release 1.0.1's layout: the partition and the top are built again in CR6
   (see [Runs from a clean checkout](runs/clean_run.rst)), the top on the
-  mended `lbs_regs`. CR6 was not finished in this session; the top's
+  mended `lbs_regs`. The top routed with overflow 0 and no router violation
+  but 16.1 ps short of setup at SS, which its first ECO round is to repair;
+  CR6 was not finished in this session, and the top's
   sign-off run, its own checks (`make checks`, `make scan-shift` on the
   finished databases, `make hold-account`, `make mac-hold`,
   `make handoff-check`), its recorded row in `runs/signoff.csv` and the
