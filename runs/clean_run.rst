@@ -88,10 +88,16 @@ routing                55 min    overflow 0, 0 router violations, 22,756 cells (
                                  +0.8 SS, -6.3 FF (+3.8, -7.1)
 ====================== ========= ============================================================
 
-After routing the top misses setup by 16.1 ps at SS (TNS -20.9 ps), which the
-first ECO round's functional repair is there to mend; the round started at
-00:08 and was running at the end of the session, so the top's finish,
-hand-off, sign-off run and own checks are still to come.
+The route stage's report gives setup -16.1 ps at SS (TNS -20.9 ps). The first
+ECO round, which reads the routed top again before its repairs, gave::
+
+   eco: func before: SS setup 4.7 ps (TNS 0.0), hold 3.8 ps (TNS 0.0); FF setup 218.0 ps (TNS 0.0), hold -6.3 ps (TNS -76.6)
+   eco: func: 248 cells added, 248 new or resized
+   eco: func: 511 nets routed again
+
+Why the two reads of one routed top differ by 20.8 ps was not looked into. The round was
+routing its 511 nets again at the end of the session, so the top's finish, hand-off, sign-off
+run and own checks are still to come.
 
 Run CR3, the release run
 ------------------------

@@ -231,8 +231,10 @@ Open:
   cell) and `lend_turn` are partly judgements.
 - Release 1.0.1's layout: the partition and the top are built again in CR6
   (see [Runs from a clean checkout](runs/clean_run.rst)), the top on the
-  mended `lbs_regs`. The top routed with overflow 0 and no router violation
-  but 16.1 ps short of setup at SS, which its first ECO round is to repair;
+  mended `lbs_regs`. The top routed with overflow 0 and no router violation;
+  the route stage read setup -16.1 ps at SS, its first ECO round +4.7 ps on
+  the same database (the difference not yet explained), and that round was
+  adding 248 cells for FF hold (-6.3 ps) when the session ended;
   CR6 was not finished in this session, and the top's
   sign-off run, its own checks (`make checks`, `make scan-shift` on the
   finished databases, `make hold-account`, `make mac-hold`,
