@@ -86,18 +86,31 @@ Stage                  CR6       Result (CR3's in parentheses)
 routing                55 min    overflow 0, 0 router violations, 22,756 cells (22,481), hold
                                  buffers 3.07% (2.86%), setup -16.1 ps at SS (+17.9), hold
                                  +0.8 SS, -6.3 FF (+3.8, -7.1)
+8_eco                  45 min    func 248 cells (211), shift 0 cells (5), 0 router violations;
+                                 after it setup +5.5 ps SS, hold +12.8 SS, +5.0 FF
+8_2_eco                117 s     func 0 cells (1)
+8_3_eco                37 s      ``budget: every port input within its budget``
+finish                 363 s     setup -16.0 ps at SS (+17.9), hold +0.8 SS, +3.9 TT, +2.7 FF
+                                 (+8.6, +10.2, +5.0), 23,004 cells (22,698), 3,804.9 um2
+                                 (3,780.2), hold buffers 3.51% (3.25%), 213 checker markers
 ====================== ========= ============================================================
 
-The route stage's report gives setup -16.1 ps at SS (TNS -20.9 ps). The first
-ECO round, which reads the routed top again before its repairs, gave::
+The first ECO round's reading of the routed top before its repairs was::
 
    eco: func before: SS setup 4.7 ps (TNS 0.0), hold 3.8 ps (TNS 0.0); FF setup 218.0 ps (TNS 0.0), hold -6.3 ps (TNS -76.6)
    eco: func: 248 cells added, 248 new or resized
    eco: func: 511 nets routed again
 
-Why the two reads of one routed top differ by 20.8 ps was not looked into. The round was
-routing its 511 nets again at the end of the session, so the top's finish, hand-off, sign-off
-run and own checks are still to come.
+The route and finish stages read the same layouts about 21 ps worse than the ECO rounds, on the
+partitions' scan outputs (``scan_out[12]`` from ``u_port0/scan_out[12]``). Those outputs are
+timed against a reference pin that ``at_mean_arrival core_clk`` chooses: the register whose
+clock arrival lies nearest the mean over the corners loaded. The route and finish stages read the
+constraints when they load the database, before any parasitics, and keep the register chosen
+then once the SPEF is read: ``u_bank3.desc_rows[113]/CLK``, 529.6 ps at SS against a mean of
+510.8 ps. The ECO rounds read the SPEF first and the constraints after it, and choose a register near the
+extracted mean. The stages' -16.0 ps is
+therefore a reading of the stage reports, not of the layout; it is listed in the README, and the
+stage scripts are unchanged.
 
 Run CR3, the release run
 ------------------------

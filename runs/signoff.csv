@@ -48,16 +48,16 @@ murcia_lbs,bench_seqwrap_wraps,55
 murcia_lbs,bench_stranded_gbps,128
 murcia_lbs,bench_testclock_cells,128
 murcia_lbs,bench_testclock_ready_cycles,8
-murcia_lbs,cell_area_um2,3802.57
+murcia_lbs,cell_area_um2,3827.34
 murcia_lbs,core_area_um2,72167.3
 murcia_lbs,die_area_um2,73872.8
 murcia_lbs,excepted_endpoints,6832
 murcia_lbs,exceptions,16
-murcia_lbs,hold_slack_ns,0.005038
+murcia_lbs,hold_slack_ns,0.005012
 murcia_lbs,max_delays_ns,0.941
 murcia_lbs,period_ns,0.941
-murcia_lbs,power_mw,234.604
-murcia_lbs,setup_slack_ns,0.016664
-murcia_lbs,synth_cells,15462
+murcia_lbs,power_mw,234.684
+murcia_lbs,setup_slack_ns,0.008121
+murcia_lbs,synth_cells,15473
 murcia_lbs,timed_endpoints,20066
-murcia_lbs,wire_length_um,481410
+murcia_lbs,wire_length_um,485452
