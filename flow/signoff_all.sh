@@ -110,9 +110,10 @@ if flow final-lbs_port; then
         start_part checks make checks CHECK_JOBS=3
 
         # SIGN-OFF RUN OF THE TOP
-        # A recording run waits for the partition's, so that the two never write runs/signoff.csv
-        # at once.
-        [ "${SIGNOFF_RECORD:-0}" = 1 ] && wait_part signoff_lbs_port
+        # It waits for the partition's run: the top's run reads the partition's report (its levels
+        # check and the partition's power), which the partition's run empties and writes again, and
+        # two recording runs must never write runs/signoff.csv at once.
+        wait_part signoff_lbs_port
         start_part signoff_murcia_lbs signoff run signoff/murcia_lbs.toml "${record[@]}" -j $signoff_jobs \
             --out "$build/signoff/murcia_lbs"
 
