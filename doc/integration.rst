@@ -22,6 +22,14 @@ Figures that CR3 did not measure again keep the run that made them (TF6, the
 top on the partition's earlier layout F5, and its sign-off run TS6). The
 figures hold for these layouts only.
 
+Release 1.0.1 is CR6: both levels built again at 2826612, whose only design
+change is the top's ``lbs_regs``. CR6's partition printed CR3's figures at
+every stage and in its sign-off run, so every partition figure here stands
+for 1.0.1 too. CR6's top was built from synthesis on, on the same floorplan,
+grid and pins. Where a top figure below names CR6, it is release 1.0.1's; a
+top figure that names CR3 or an earlier run is release 1.0's, and CR6 did not
+measure it again.
+
 Outlines
 --------
 
@@ -170,22 +178,22 @@ core_clk
 The chip's tree balances against the insertion delay from the top's
 ``core_clk`` pin to the registers behind it. Across the hierarchy, the
 partitions' registers included, it is as follows, with a BUFx4 driving the pin
-as the SDC assumes (``make check-clock_tree`` in CR3).
+as the SDC assumes (``make check-clock_tree`` in CR6).
 
 ====== ================== ================= ================= ===============
 Corner All 26,228 flops   Mean              Top's own 5,272   Mean
 ====== ================== ================= ================= ===============
-SS     477.8 to 548.4 ps  498.4 ps          481.2 to 548.4 ps 510.4 ps
-TT     346.0 to 388.6 ps  363.5 ps          346.0 to 388.6 ps 365.6 ps
-FF     268.6 to 308.8 ps  288.9 ps          268.6 to 299.1 ps 283.5 ps
+SS     479.9 to 550.2 ps  514.1 ps          479.9 to 540.4 ps 510.8 ps
+TT     341.4 to 403.3 ps  374.8 ps          341.4 to 386.1 ps 365.7 ps
+FF     263.1 to 322.1 ps  297.6 ps          263.1 to 303.9 ps 283.6 ps
 ====== ================== ================= ================= ===============
 
-The skew across the hierarchy is 70.6 ps at SS, 42.6 ps at TT and 40.2 ps at
-FF against 100 ps. The top's timing views keep ``core_clk`` propagated, so a
+The skew across the hierarchy is 70.3 ps at SS, 61.9 ps at TT and 59.0 ps at
+FF against 100 ps (CR3, release 1.0: 70.6, 42.6 and 40.2 ps). The top's timing views keep ``core_clk`` propagated, so a
 chip-level timer sees this delay through them. Measured in each view's own
 session, with a sharp edge at the pin, the top's registers have a mean of
-504.8 ps at SS, 362.2 ps at TT and 281.4 ps at FF (``murcia_lbs_*_clock.rpt``
-of the hand-off, CR3).
+505.5 ps at SS, 362.5 ps at TT and 281.6 ps at FF (``murcia_lbs_*_clock.rpt``
+of the hand-off, CR6).
 
 Inside the top, each partition's ``core_clk`` pin is reached at 243.4 to
 248.2 ps at SS, 183.4 to 187.5 ps at TT and 151.1 to 155.0 ps at FF (TF6's
@@ -222,10 +230,11 @@ buffers that put a MAC input past those 40 ps at SS. In CR1 it found 1,063 of
 them on all 568 MAC inputs, put there by the top's shift-mode hold repair of
 functional checks at the partitions' input pins, which shift mode never uses,
 and stopped. The top's shift constraints now cut those hold checks (see
-scan_clk and shift mode), and in CR2 and CR3 no MAC input carries a hold buffer before
-its partition's pin (``flow/mac_hold.tcl`` on the finished top) and the stage
+scan_clk and shift mode), and in CR2, CR3 and CR6 no MAC input carries a hold buffer
+before its partition's pin (``flow/mac_hold.tcl`` on the finished top) and the stage
 printed ``budget: every port input within its budget``. Functional flat
-timing of CR3 meets setup at SS with +13.01 ps to spare. The
+timing of CR6 meets setup at SS with +4.20 ps to spare, at ``scan_out[12]``
+(CR3: +13.01 ps). The
 MAC holds its port clock low in shift mode and holds ``port_rst_nP`` low while
 the clock starts or stops.
 
@@ -321,14 +330,15 @@ and the stacked figure adds the partition's own drop to it.
 Part                                 Limit  VDD               VSS               Run
 ==================================== ====== ================= ================= ======================
 ``lbs_port``, own check              1%     0.72% (5.05 mV)   0.81% (5.69 mV)   ``ir_drop`` in CR3
-``murcia_lbs`` to the partitions     2%     0.88% (6.14 mV)   0.80% (5.63 mV)   ``ir_drop`` in CR3
-both levels stacked                  3%     1.60% (11.19 mV)  1.62% (11.33 mV)  ``ir_drop`` in CR3
+``murcia_lbs`` to the partitions     2%     0.88% (6.14 mV)   0.80% (5.63 mV)   ``ir_drop`` in CR3, CR6
+both levels stacked                  3%     1.60% (11.19 mV)  1.62% (11.33 mV)  ``ir_drop`` in CR3, CR6
 ``lbs_port``, sign-off               1%     0.66% (4.6 mV)    0.69% (4.8 mV)    CR3 (as CS1, CR2)
 ``murcia_lbs``, sign-off             2%     1.50% (10.5 mV)   1.27% (8.9 mV)    CR3's top sign-off run
+``murcia_lbs``, sign-off             2%     1.39% (9.7 mV)    1.27% (8.9 mV)    CR6's top sign-off run
 ==================================== ====== ================= ================= ======================
 
 The own check draws 28.14 mW in a partition and 142.07 mW in the whole top at
-TT (vectorless, CR3). The sign-off command adds the locked 1.5 mW to each
+TT (vectorless, CR3; 142.38 mW in CR6). The sign-off command adds the locked 1.5 mW to each
 macro's own view power instead of taking 1.5 mW as the whole, about 7.4 mW a
 macro, on a workload power of 234.6 mW; the reworked grid carries that charge
 within the top's 2% (CR3), where the earlier grid read 4.30% (TS6). CR3's grid
@@ -409,8 +419,7 @@ only 1.0.1 keeps an acknowledge through a core reset as above. Revision 2 (ID
 32'h4C42_5302), with the clear-on-read aliases of the counters at 0x020 + 4p to
 0x022 + 4p, is not in any release yet, so chip software reads the ID first and
 uses the aliases only on revision 2. The top's pins are the same in every
-revision. Every figure in these notes is from release 1.0's layouts (CR3).
-Release 1.0.1's partition is 1.0's, and its top has not been finished.
+revision.
 
 Scan
 ----
@@ -434,7 +443,9 @@ come out on ``scan_in`` and ``scan_out`` 0 to 75 of the south edge, bits 16p to
 ``make scan-shift`` shifts every chain of each level's finished database,
 with the partition's finished netlist in each partition at the top, and holds
 each traced chain to this table and to the flop order of the stitched
-database. CR3's run shifted the placed databases only.
+database. On CR6's finished databases every chain of both levels shifted and
+matched the table and the stitched order (CR3's run shifted the placed
+databases only).
 
 Shift mode is ``test_mode`` 1 and ``scan_en`` 1 with ``scan_clk`` at 100 MHz.
 Only that state and the functional state (both 0) are timed, so the test
@@ -456,7 +467,8 @@ scan inputs (SI pins), then boundary inputs when the chain starts at an input
 port, and other paths. It then reads the worst hold of each mode and corner
 from the sign-off run of that database, whose report must name the database's
 checksum among its inputs. The account of CR3's two levels with CR3's release
-sign-off runs, both of which passed (CR2's account gave the same figures):
+sign-off runs (CR2's account gave the same figures), and of CR6's top with
+its sign-off run, all of which passed:
 
 ============ ======= ======= ========================== ======= =========== ============ ==========
 Level        Run     Buffers Area                       Macro   Scan inputs Boundary     Other
@@ -467,15 +479,18 @@ lbs_port     CR3     3,671   267.6 of 4,512.2 um2,      0       2,732       939 
 murcia_lbs   CR3     1,687   123.0 of 3,780.2 um2,      109     1,192       0            386
                              3.25% (limit under 8%)     (7.9    (86.9 um2)               (28.1 um2)
                                                         um2)
+murcia_lbs   CR6     1,831   133.5 of 3,804.9 um2,      109     1,300       0            422
+                             3.51% (limit under 8%)     (7.9    (94.8 um2)               (30.8 um2)
+                                                        um2)
 ============ ======= ======= ========================== ======= =========== ============ ==========
 
 Of the partition's 939 boundary buffers in CR3, 557 are on the MAC inputs
 (``rx_data`` 510, ``rx_side`` 46, ``rx_valid`` 1), inside the 440 ps that the
 partition closes against, and 382 on the fabric, flow-control and register-bus
 inputs. The partition puts no hold buffer on a macro input, and the rest of
-its hold buffers all feed scan inputs. At the top of CR3 none is on a
+its hold buffers all feed scan inputs. At the top of CR3 and CR6 none is on a
 boundary input, the 109 on macro inputs are on the bank macros' inputs, and
-the 386 others are on the remaining paths, the ones that end at
+the 386 (CR6: 422) others are on the remaining paths, the ones that end at
 D pins or partition pins; the account does not split them further.
 
 Worst hold slack by mode and corner, from the runs' timing reports:
@@ -486,38 +501,42 @@ Worst hold slack by mode and corner, from the runs' timing reports:
 
    * - Mode
      - Corner
-     - ``lbs_port`` (CR3)
-     - ``murcia_lbs`` (CR3)
+     - ``lbs_port`` (CR3, CR6)
+     - ``murcia_lbs`` (CR6)
    * - func
      - SS
      - +15.4 ps at ``u_assembler.voq[0].u_state.crd_in/D``
-     - +8.6 ps at ``u_bank1.desc_rows[454]/D``
+     - +12.8 ps at ``u_bank1.desc_rows[184]/SI``
    * - func
      - TT
      - +9.1 ps at ``u_assembler.voq[2].u_state.crd_in/D``
-     - +10.2 ps at ``u_bank1.desc_rows[198]/D``
+     - +10.0 ps at ``u_bank1.desc_rows[184]/SI``
    * - func
      - FF
      - +5.0 ps at ``u_ingress.entry[3].word[34]/SI``
-     - +5.0 ps at ``u_bank0.desc_rows[81]/SI``
+     - +5.0 ps at ``u_bank0.u_ram_low.u_macro/wdata_in[45]``
    * - shift
      - SS
      - +21.6 ps at ``u_ingress.entry[0].word[102]/SI``
-     - +10.4 ps at ``u_bank2.desc_rows[29]/SI``
+     - +12.8 ps at ``u_bank1.desc_rows[184]/SI``
    * - shift
      - TT
      - +13.2 ps at ``u_ingress.entry[7].word[125]/SI``
-     - +11.9 ps at ``u_bank3.desc_rows[0]/SI``
+     - +10.0 ps at ``u_bank1.desc_rows[184]/SI``
    * - shift
      - FF
      - +5.0 ps at ``u_ingress.entry[3].word[34]/SI``
-     - +5.0 ps at ``u_bank0.desc_rows[81]/SI``
+     - +5.0 ps at ``u_bank0.u_ram_low.u_macro/wdata_in[45]``
+
+Release 1.0's top (CR3) read +8.6, +10.2 and +5.0 ps in functional mode and
++10.4, +11.9 and +5.0 ps in shift mode at SS, TT and FF.
 
 Hand-off files
 --------------
 
 ``make handoff`` writes these into ``build/handoff/LEVEL``. In CR3 it
-took about 2 minutes at four threads.
+took about 2 minutes at four threads. The table names CR3's files, release
+1.0's; release 1.0.1's are CR6's, of the same kinds from the same rule.
 
 =============================== ============================================= ============ ===========================================
 File                            What it is                                    Corner, mode Read in this project by
@@ -566,7 +585,7 @@ figures differ by a few ps (515.3 ps at SS in TS6 against 510.5 ps).
 ``make handoff-check`` reads each LEF in OpenROAD and each Liberty view in
 OpenROAD and in OpenSTA, fails on any warning or error of the readers, and
 compares every view's pins with the LEF's pins and directions and with the
-other corners'. On the hand-off of CR3 it passes in both tools: 671 pins
+other corners'. On the hand-offs of CR3 and CR6 it passes in both tools: 671 pins
 in each view of ``lbs_port`` and 1,382 in each view of ``murcia_lbs``, supply
 pins included, with no message from the readers. It then fails, as it must, on
 the bad case ``tests/cases/handoff_bad_lbs_port_SS.lib`` (a view cut down to two
@@ -596,7 +615,7 @@ Limits of the views
   described under scan_clk and shift mode, so a port register away from that
   mean is timed within half the port tree's skew.
 - The Liberty area is the cells' area (5,623.1 um2 for ``lbs_port`` and
-  28,494.9 um2 for ``murcia_lbs`` in CR3's views), not the outline. The
+  28,494.9 um2 for ``murcia_lbs`` in CR3's views, 28,519.5 um2 in CR6's), not the outline. The
   LEF gives the outline.
 - The views are written with a sharp edge at every input, without the BUFx4
   of the SDCs, and the register latencies beside them are measured that way.

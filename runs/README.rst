@@ -723,16 +723,71 @@ markers outside the stock classes for the sign-off runs S1 and TS1.
      - 4,512.2 (partition)
      - 24,624 (partition)
    * - CR6
-     - both
+     - lbs_port
      - 2826612, fresh build folder (release 1.0.1's RTL)
-     - partition finished and signed off (CR3's figures); top routed (setup -16.1 ps at SS), in its first ECO round when recorded
-     - +13.9 (partition)
+     - GDS and hand-off, CR3's figures
+     - +13.9
      - 0.0
-     - +20.9 SS, +5.0 FF (partition)
+     - +20.9 SS, +11.2 TT, +5.0 FF
      - 0
-     - 281 (partition, checker)
-     - 4,512.2 (partition)
-     - 24,624 (partition)
+     - 0 router violations, 281 checker markers
+     - 4,512.2 (cells only)
+     - 24,624
+   * - CR6
+     - lbs_port
+     - 049273f, on CR6
+     - sign-off, plain run (PASS)
+     - +14.6
+     - 0.0
+     - +15.4 SS, +9.1 TT, +5.0 FF
+     - 
+     - 0 (outside stock classes)
+     - 
+     - 
+   * - CR6
+     - murcia_lbs
+     - 2826612's stage inputs, on CR6's partition
+     - GDS and hand-off (finish report -16.0 ps, see the record)
+     - -16.0
+     - -20.4
+     - +0.8 SS, +3.9 TT, +2.7 FF
+     - 0
+     - 0 router violations, 213 checker markers
+     - 3,804.9 (cells only)
+     - 23,004
+   * - CR6
+     - murcia_lbs
+     - 7743a98, on CR6
+     - sign-off with ``--record`` (PASS)
+     - +8.1
+     - 0.0
+     - +12.8 SS, +10.0 TT, +5.0 FF
+     - 
+     - 0 (outside stock classes)
+     - 3,827.3
+     - 
+   * - CR6
+     - lbs_port
+     - 8929c19, on CR6
+     - release sign-off (PASS)
+     - +14.6
+     - 0.0
+     - +15.4 SS, +9.1 TT, +5.0 FF
+     - 
+     - 0 (outside stock classes)
+     - 4,523.4
+     - 
+   * - CR6
+     - murcia_lbs
+     - 56ef12d, on CR6
+     - release sign-off (first FAIL beside the partition's run, then PASS)
+     - +8.1
+     - 0.0
+     - +12.8 SS, +10.0 TT, +5.0 FF
+     - 
+     - 0 (outside stock classes)
+     - 3,827.3
+     - 
    * - EA3
      - lbs_port
      - 58 nets of CR5's ``7_route.odb`` routed again alone, be0a127
@@ -781,7 +836,7 @@ Records
   checks (C1, C2, TR1, TS1, C3, TR2, TS2, the top on the rebuilt partition C4, TR3, TF3,
   TS3, on the signed-off partition C5, TR4, TF4, TS4, flat timing with one joined SPEF, and on
   F5 C6, TR5, TF5, TS5, TF6, TS6, TF7 and TS7).
-- ``clean_run.rst``: CR6, release 1.0.1's layouts (not finished); CR3, the release run of 1.0 in one ``make signoff SIGNOFF_RELEASE=1`` at
+- ``clean_run.rst``: CR6, release 1.0.1's layouts, sign-off runs and own checks; CR3, the release run of 1.0 in one ``make signoff SIGNOFF_RELEASE=1`` at
   e463429, with both levels' release sign-off runs, own checks and hold-buffer account; NU1, the README's test command from a fresh checkout as a new reader runs it;
   CR2, the closure run of both levels in one ``make signoff`` at a3232f3, with
   its sign-off runs, own checks, hold-buffer account and the fixes of its top's three sign-off

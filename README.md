@@ -14,54 +14,74 @@ each level's boundary is in
 
 <img src="runs/murcia_lbs_route.png" width="420" alt="routed murcia_lbs">
 
-Routed `murcia_lbs` of the release run CR3 (e463429): the four partitions in a
+Routed `murcia_lbs` of CR6, release 1.0.1's layouts: the four partitions in a
 row along the north edge, the bank strip with its eight macros along the south
 edge.
+
+## Release 1.0.1
+
+Release 1.0.1 is the design at 56ef12d, signed off at both levels on the
+layouts of CR6 (built from 2826612, whose stage inputs 56ef12d leaves
+unchanged; 56ef12d changes only how `make signoff` orders its two sign-off
+runs). It mends the register port's handshake across a core reset. In release 1.0 a
+core reset cleared `reg_ack`, so an access that the master had already seen
+acknowledged, with `reg_req` still high at the end of the reset, was served
+again, and its acknowledge answered the master's next access (a write lost,
+or a read returning 0). Now `reg_ack` and `reg_rdata` keep their values
+through a core reset while the synchronized `reg_req` is high, `reg_ack`
+rises only while the request is up, and an acknowledged access is not served
+again; a request that a reset meets before its acknowledge is still served
+after it (Murcia-LBS interface, Register port). Only the top's `lbs_regs`
+changes, so CR6's partition printed CR3's figures at every stage, and the top
+was built again from synthesis; register map revision 1 and the ID stay as
+they are. The bench's register run gained a sweep of core resets after the
+acknowledge and a check that `reg_ack` rises only while `reg_req` is high;
+both fail on release 1.0's `lbs_regs`.
+
+The release sign-off runs (`signoff run --release`, which hold the release
+bars and compare every main figure with the committed `runs/signoff.csv`) on
+CR6's finished layouts, the partition's at 8929c19 and the top's at 56ef12d
+(the commits between change no input that the command reads):
+
+    SIGNOFF PASS lbs_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS murcia_lbs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The commits after 56ef12d add CR6's records, pictures and documents and
+change nothing that `make signoff` reads.
+
+The top's figures moved with its new netlist, so its row in
+`runs/signoff.csv` was written by a sign-off run with `--record` on the same
+layout (`SIGNOFF PASS murcia_lbs: 29 passed`), and the release run compared
+against it. Every own check passed on CR6's layouts: `make checks`,
+`make checks-selftest`, `make xcheck`, the scan shift simulation of both
+finished databases (all 16 chains of the partition and 76 of the top, each
+as the integration notes' table gives it and in its stitched order),
+`make handoff-check`, `make mac-hold` and `make hold-account` (hold buffers
+5.93% and 3.51% of standard-cell area, against 8%).
+
+CR6 is not one `make signoff SIGNOFF_RELEASE=1` from a clean checkout, as
+CR3 was for 1.0: its stages ran as `make final-lbs_port`, then
+`make final-murcia_lbs handoff` resumed in a later session from its last
+finished stage, and its sign-off runs and own checks were started one by one
+on the finished databases (see [Runs from a clean checkout](runs/clean_run.rst)).
+What each level hands to chip integration, and how it was read back, is in
+the integration notes.
 
 ## Release 1.0
 
 Release 1.0 is the design at e463429, signed off at both levels by CR3: one
 `make signoff SIGNOFF_RELEASE=1 THREADS=8` from a clean checkout of e463429
 with a fresh build folder (not a link), whose two sign-off runs are release
-runs (`signoff run --release`, which hold the release bars and compare every
-main figure with the committed `runs/signoff.csv`):
+runs:
 
     SIGNOFF PASS lbs_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS murcia_lbs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 In the same run every own check passed (`make checks`, `make checks-selftest`,
-`make xcheck`, `make scan-shift`), and the hold buffers take 5.93% of the
-partition's standard-cell area and 3.25% of the top's, against 8%. The
-commits after e463429 add CR3's records, pictures and documents and change
-nothing that `make signoff` reads. What each level hands to chip integration,
-and how it was read back, is in the integration notes.
-
-## Release 1.0.1 (not made)
-
-Release 1.0.1 mends the register port's handshake across a core reset. In
-release 1.0 a core reset cleared `reg_ack`, so an access that the master had
-already seen acknowledged, with `reg_req` still high at the end of the reset,
-was served again, and its acknowledge answered the master's next access (a
-write lost, or a read returning 0). Now `reg_ack` and `reg_rdata` keep their
-values through a core reset while the synchronized `reg_req` is high,
-`reg_ack` rises only while the request is up, and an acknowledged access is
-not served again; a request that a reset meets before its acknowledge is
-still served after it (Murcia-LBS interface, Register port). Only the top's
-`lbs_regs` changes (2826612), so the partition's 1.0 layout stands and the top
-is built again by the flow; register map revision 1 and the ID stay as they
-are. The bench's register run `regs` gained a sweep of core resets after the
-acknowledge and a check that `reg_ack` rises only while `reg_req` is high;
-both fail on release 1.0's `lbs_regs`.
-
-Release 1.0.1 is not made yet. CR6 rebuilt the partition with CR3's figures,
-and its sign-off run on this commit's sources (049273f, the new register run
-in its bench) ended in
-
-    SIGNOFF PASS lbs_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The top has not been finished and signed off (see Status and
-[Runs from a clean checkout](runs/clean_run.rst)). Until it is, release 1.0
-is the signed-off design, and it carries the defect above.
+`make xcheck`, and the scan shift simulation, then on the placed databases),
+and the hold buffers take 5.93% of the partition's standard-cell area and
+3.25% of the top's, against 8%. Release 1.0 carries the register port's
+defect that 1.0.1 mends; release 1.0.1 replaces it.
 
 ## ECO atomic_read (deferred)
 
@@ -78,47 +98,50 @@ of one changed net against its own shapes (see
 
 ## Targets and results
 
-The figures are from CR3 ([Runs from a clean checkout](runs/clean_run.rst)), the one
-`make signoff SIGNOFF_RELEASE=1` of release 1.0 at e463429: its flow's finish
-stages, its two sign-off runs, its own checks, and `make hold-account` on its
-databases. Timing is on extracted parasitics with 5% OCV. The macro's figures
-rest on its typical view (scaled by 1.5 at SS), so they are estimates.
+The figures are release 1.0.1's, from CR6 ([Runs from a clean checkout](runs/clean_run.rst)):
+its flow's finish stages, its sign-off runs, its own checks, and `make hold-account` on its
+databases. CR6's partition printed CR3's figures at every stage and in its sign-off run, so a
+partition figure named CR3 is CR6's too. Release 1.0's top figures (CR3) are in the same
+record. Timing is on extracted parasitics with 5% OCV. The macro's figures rest on its typical
+view (scaled by 1.5 at SS), so they are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, both sign-off runs of CR3 |
-| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix`, both sign-off runs of CR3 |
-| Setup at SS (extracted) | 0 or better | `lbs_port` +14.6 ps (`tx_side_q[7]` from `tx_ready`); `murcia_lbs` +16.7 ps (`scan_out[7]` from `u_port0/scan_out[7]`) | CR3's sign-off runs |
-| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +15.4 / +9.1 / +5.0 ps; `murcia_lbs` +8.6 / +10.2 / +5.0 ps | CR3's sign-off runs, `make hold-account` |
-| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +21.6 / +13.2 / +5.0 ps; `murcia_lbs` +10.4 / +11.9 / +5.0 ps | CR3's sign-off runs, `make hold-account` |
-| Flat timing of the hierarchy (one joined SPEF) | 0 or better | setup +13.01 ps at SS; hold +8.58 / +10.22 / +5.00 ps functional and +2.53 / +9.91 / +5.04 ps in shift mode at SS / TT / FF | `make checks` in CR3 |
-| Hold buffers | under 8% of standard-cell area | 5.93% (`lbs_port`, 3,671 buffers, 267.6 of 4,512.2 um2); 3.25% (`murcia_lbs`, 1,687 buffers, 123.0 of 3,780.2 um2) | `make hold-account` on CR3 |
-| core_clk skew in a partition | 80 ps | 46.3 ps at SS, 34.3 at TT, 27.5 at FF | CR3's finish stage |
-| core_clk skew across the hierarchy | 100 ps | 70.6 ps at SS, 42.6 at TT, 40.2 at FF | `make check-clock_tree` in CR3 |
-| Insertion delay in a partition | 350 ps | 308.6 ps at SS | CR3's finish stage |
-| Insertion delay from the root | 595 ps | 548.4 ps at SS | `make check-clock_tree` in CR3 |
-| SLVT share | at most 32% | 0.28% (`lbs_port`), 0.15% (`murcia_lbs`) | `make check-slvt_share` in CR3 |
-| Starting utilization of the partition | 54% | 54.02% (core 93.20 x 89.10 um) | CR3's floorplan stage |
-| Die area | at most 8,710 and 73,900 um2 | 8,702.9 and 73,872.8 um2 | CR3's sign-off runs |
-| Channels between partitions | at most 12 um | 6.012 um | CR3's floorplan stage, `make check-floorplan_targets` in CR3 |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | CR3 |
-| DRC and LVS | no class beyond a stock block's | clean at both levels in the deck's sampled windows (36 of 100 and 156 of 779); LVS clean | CR3's sign-off runs |
-| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.72% and 0.81% in the partition, 0.88% and 0.80% at the top, 1.60% and 1.62% stacked (vectorless) | `make check-ir_drop` in CR3 |
-| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.66% and 0.69% in the partition; 1.50% and 1.27% at the top | CR3's sign-off runs |
-| Power at TT on the workload | | 39.52 mW a partition, 234.6 mW in all | CR3's sign-off runs |
-| Cells | about 20,000 per partition, 15,000 of the top's own | 17,576 and 14,249 logic cells | partition: CR4's sign-off run (CR3's report is not kept, and the command records no cell count); top: TS6, since CR4's top did not reach sign-off |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | CR3's sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 of 30 and 19 of 20; `murcia_lbs` 30 and 20, with the main bench alone | CR3's sign-off runs |
+| Egress rate at full admissible load | at least 126.7 Gb/s | 127.86 Gb/s (lowest port) | bench `test=workload`, both sign-off runs of CR6 |
+| Second review's traffic mix | at least 126.7 Gb/s | 127.97 Gb/s | bench `test=mix`, both sign-off runs of CR6 |
+| Setup at SS (extracted) | 0 or better | `lbs_port` +14.6 ps (`tx_side_q[7]` from `tx_ready`); `murcia_lbs` +8.1 ps (`scan_out[12]` from `u_port0/scan_out[12]`) | CR6's sign-off runs |
+| Hold at SS, TT and FF, functional mode | 0 or better | `lbs_port` +15.4 / +9.1 / +5.0 ps; `murcia_lbs` +12.8 / +10.0 / +5.0 ps | CR6's sign-off runs, `make hold-account` |
+| Hold at SS, TT and FF, shift mode | 0 or better | `lbs_port` +21.6 / +13.2 / +5.0 ps; `murcia_lbs` +12.8 / +10.0 / +5.0 ps | CR6's sign-off runs, `make hold-account` |
+| Flat timing of the hierarchy (one joined SPEF) | 0 or better | setup +4.20 ps at SS; hold +12.80 / +9.98 / +5.00 ps functional and +12.80 / +9.98 / +5.01 ps in shift mode at SS / TT / FF | `make checks` on CR6 |
+| Hold buffers | under 8% of standard-cell area | 5.93% (`lbs_port`, 3,671 buffers, 267.6 of 4,512.2 um2); 3.51% (`murcia_lbs`, 1,831 buffers, 133.5 of 3,804.9 um2) | `make hold-account` on CR6 |
+| core_clk skew in a partition | 80 ps | 46.2 ps at SS, 34.3 at TT, 27.5 at FF | `make check-clock_tree` on CR6 |
+| core_clk skew across the hierarchy | 100 ps | 70.3 ps at SS, 61.9 at TT, 59.0 at FF | `make check-clock_tree` on CR6 |
+| Insertion delay in a partition | 350 ps | 308.6 ps at SS | `make check-clock_tree` on CR6 |
+| Insertion delay from the root | 595 ps | 550.2 ps at SS | `make check-clock_tree` on CR6 |
+| SLVT share | at most 32% | 0.28% (`lbs_port`), 0.28% (`murcia_lbs`) | `make check-slvt_share` on CR6 |
+| Starting utilization of the partition | 54% | 54.02% (core 93.20 x 89.10 um) | CR6's floorplan stage |
+| Die area | at most 8,710 and 73,900 um2 | 8,702.9 and 73,872.8 um2 | CR6's sign-off runs |
+| Channels between partitions | at most 12 um | 6.012 um | `make check-floorplan_targets` on CR6 |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations at both levels; the top routes M2 to M7 with a third of M7 reserved | CR6 |
+| DRC and LVS | no class beyond a stock block's | clean at both levels in the deck's sampled windows (36 of 100 and 156 of 779); LVS clean | CR6's sign-off runs |
+| Static IR drop, own check at 1.5 mW a macro | 1% in a partition, 2% at the top | 0.72% and 0.81% in the partition, 0.88% and 0.80% at the top, 1.60% and 1.62% stacked (vectorless) | `make check-ir_drop` on CR6 |
+| Static IR drop, sign-off | 1% in a partition, 2% at the top | 0.66% and 0.69% in the partition; 1.39% and 1.27% at the top | CR6's sign-off runs |
+| Power at TT on the workload | | 39.52 mW a partition, 234.7 mW in all | CR6's sign-off runs |
+| Cells | about 20,000 per partition, 15,000 of the top's own | 17,576 and 14,252 logic cells | CR6's sign-off runs (buffers and ties aside) |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% (`lbs_port`), 99.8% and 99.6% (`murcia_lbs`) | CR6's sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | `lbs_port` 29 of 30 and 19 of 20; `murcia_lbs` 30 and 20, with the main bench alone | CR6's sign-off runs |
 
 ## Status
 
-Both levels are signed off on CR3's layouts: its partition's release run ended
-in `SIGNOFF PASS lbs_port: 29 passed` and its top's in
-`SIGNOFF PASS murcia_lbs: 30 passed`. Every own check passed in CR3, and the hold buffers are
-5.93% (`lbs_port`) and 3.25% (`murcia_lbs`) of standard-cell area against 8%. The one row of
+Release 1.0.1 is signed off at both levels on CR6's layouts: the partition's
+release run ended in `SIGNOFF PASS lbs_port: 29 passed` and the top's in
+`SIGNOFF PASS murcia_lbs: 30 passed`.
+Every own check passed on CR6's layouts, the scan shift simulation of both
+finished databases among them, and the hold buffers are 5.93% (`lbs_port`) and 3.51%
+(`murcia_lbs`) of standard-cell area against 8%. The one row of
 [signoff/pending](signoff/pending) is the FIFO unit test's depth 6, a true
-miss at a depth that is not used. Release 1.0.1, which mends the register
-port, is not signed off yet (see Release 1.0.1 above and the Open list).
+miss at a depth that is not used. Release 1.0 (CR3) was signed off the same
+way and carries the register port's defect that 1.0.1 mends.
 
 RTL freeze: the RTL is frozen as it stands at 6631ab6. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit
@@ -148,7 +171,12 @@ Closed:
   `make signoff SIGNOFF_RELEASE=1` (CR3, 4 hours 55 minutes at e463429), both
   sign-off runs release runs that passed, with every own check, the
   four-state check and the scan shift simulation passing in the same run
-  (the scan shift then ran on the placed databases, see below).
+  (the scan shift then ran on the placed databases).
+- Release 1.0.1: CR6's layouts of both levels with the mended `lbs_regs`,
+  release sign-off runs of both that passed, the top's figures recorded in
+  `runs/signoff.csv` by a sign-off run with `--record` on the same layout,
+  and every own check passing on them, the scan shift simulation of both
+  finished databases (`6_final.odb`) included.
 - Shift mode: `scan_clk_port` carries the partitions' port registers' real
   clock at the top. Both levels' shift SDCs cut the D checks of the stitched
   scan flops, which the scan mux deselects, and the top also cuts the checks
@@ -160,9 +188,9 @@ Closed:
 - The top's ECO-only margins are gone (the real port clock, and the views'
   check arcs measured again with the derates).
 - The project's own checks, each seen to fail on its bad case
-  (`make checks-selftest`, passed in CR3), besides the four-state simulation
-  (`make xcheck`) and the scan shift simulation (`make scan-shift`), both of
-  which passed in CR3 at both levels.
+  (`make checks-selftest`, passed in CR3 and on CR6), besides the four-state
+  simulation (`make xcheck`) and the scan shift simulation (`make scan-shift`),
+  both of which passed in CR3 and on CR6 at both levels.
 - The register port across a core reset (release 1.0.1's RTL): `lbs_regs`
   keeps an acknowledge and its read data through a core reset while the
   request is up, and never serves an acknowledged access again. The
@@ -173,7 +201,8 @@ Closed:
   checks in every test that `reg_ack` rises only while `reg_req` is high. On
   1.0's `lbs_regs` it fails with five errors (SCRATCH lost the second write
   at 16 of 40 delays); on the mended RTL the twelve runs pass, and the top's
-  function group (bench, coverage, mutants) passed on this commit's sources.
+  function group (bench, coverage, mutants) passed on this commit's sources,
+  and both levels' release sign-off runs passed on CR6's layouts.
 - The interface notes give the admissible traffic in numbers (at most
   n + 16 beats in any n port cycles to one output), what longer bursts and
   random traffic get, the latency at the pins, the reset timing of
@@ -182,7 +211,7 @@ Closed:
   core reset or all resets meet at rx. Each bound was measured on the RTL in
   simulation with probe benches that are not part of the project.
 - IR drop at the top: the reworked grid carries the sign-off command's
-  charge (1.50% and 1.27% in CR3's sign-off run), and the grid stage removes the
+  charge (1.50% and 1.27% in CR3's sign-off run, 1.39% and 1.27% in CR6's), and the grid stage removes the
   V7 cuts that stood outside their M8 strap (no V7.AUX.1 in CR3).
 - CI's early run of the top judges the partition's paths: it passes its own
   views' folder to the configuration's `views` variable.
@@ -201,7 +230,7 @@ Open:
 
 - Sign-off's DRC runs the deck on a sample of the windows: 36 of the
   partition's 100 and 156 of the top's 779, drawn by the command's seed (at
-  the top the same 156 in CR2, V7X and CR3); the other windows were not
+  the top the same 156 in CR2, V7X, CR3 and CR6); the other windows were not
   checked by the deck in any run.
 - Each routed ECO round runs the detailed router's passes over the whole block
   however few nets it changed (44 to 54 minutes for the first round and 22
@@ -229,24 +258,23 @@ Open:
   last beat meets a loading slot.
 - The bounds of `partial_turn` (at most 8 of 16 later cells may pass the lone
   cell) and `lend_turn` are partly judgements.
-- Release 1.0.1's layout: the partition and the top are built again in CR6
-  (see [Runs from a clean checkout](runs/clean_run.rst)), the top on the
-  mended `lbs_regs`. The top routed with overflow 0 and no router violation;
-  the route stage read setup -16.1 ps at SS, its first ECO round +4.7 ps on
-  the same database (the difference not yet explained), and that round was
-  adding 248 cells for FF hold (-6.3 ps) when the session ended;
-  CR6 was not finished in this session, and the top's
-  sign-off run, its own checks (`make checks`, `make scan-shift` on the
-  finished databases, `make hold-account`, `make mac-hold`,
-  `make handoff-check`), its recorded row in `runs/signoff.csv` and the
-  release run are still to come.
-- The scan shift simulation now shifts each level's finished database
+- Release 1.0.1 was not made in one `make signoff SIGNOFF_RELEASE=1` from a
+  clean checkout, as 1.0 was: CR6's stages, its sign-off runs and its own
+  checks were started one by one in one build folder, over two sessions,
+  and each stage resumed from its inputs' content. No run has built 1.0.1
+  from a clean checkout end to end.
+- The route and finish stages of the top read setup about 21 ps worse than
+  the ECO rounds and the sign-off run on the same layout (-16.0 ps at SS
+  in CR6's finish report, +8.1 ps in its sign-off run), on the partitions'
+  scan outputs. Those stages read the constraints before any parasitics, so
+  `at_mean_arrival` picks the outputs' reference register without wires and
+  keeps it once the SPEF is read. The stage reports are therefore pessimistic
+  there; the stage scripts are unchanged.
+- The scan shift simulation shifts each level's finished database
   (`6_final.odb`) and holds the traced chains to the integration notes' chain
   table and to the stitched order; `tests/scan/run.sh bad` fails on its three
-  bad cases as they list. On CR6's finished partition, whose figures are
-  CR3's, all 16 chains shifted and matched the table and the stitched order
-  (7,260 flops). No finished top has been shifted: CR3's `make scan-shift`
-  ran on the placed databases, and CR6's top is not finished.
+  bad cases as they list. It passed on CR6's finished databases. Release
+  1.0's finished databases were never shifted (CR3 shifted the placed ones).
 - The latency bound at admissible load (300 ns) rests on about 1,000
   simulated admissible runs whose worst cell took 262.7 ns; what makes that
   tail was not traced, so a harder admissible pattern could go further.
