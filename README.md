@@ -258,7 +258,7 @@ Open:
   last beat meets a loading slot.
 - The bounds of `partial_turn` (at most 8 of 16 later cells may pass the lone
   cell) and `lend_turn` are partly judgements.
-- Release 1.0.1 was not made in one `make signoff SIGNOFF_RELEASE=1` from a
+- Release 1.0.1 was not built in one `make signoff SIGNOFF_RELEASE=1` from a
   clean checkout, as 1.0 was: CR6's stages, its sign-off runs and its own
   checks were started one by one in one build folder, over two sessions,
   and each stage resumed from its inputs' content. No run has built 1.0.1
