@@ -269,7 +269,9 @@ Open:
   scan outputs. Those stages read the constraints before any parasitics, so
   `at_mean_arrival` picks the outputs' reference register without wires and
   keeps it once the SPEF is read. The stage reports are therefore pessimistic
-  there; the stage scripts are unchanged.
+  there; the stage scripts are unchanged. The finish report's hold figures
+  for the top (+0.8 ps at SS, +2.7 ps at FF) lie below the sign-off run's
+  (+12.8 and +5.0 ps) too; those paths were not read.
 - The scan shift simulation shifts each level's finished database
   (`6_final.odb`) and holds the traced chains to the integration notes' chain
   table and to the stitched order; `tests/scan/run.sh bad` fails on its three
